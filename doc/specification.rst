@@ -1,0 +1,532 @@
+..
+   ===========================================================================
+   specification.rst  strip hit associator datasheet
+   ===========================================================================
+
+==========================================
+Strip Hit Associator (associator)
+==========================================
+
+1. Design
+=========
+
+The associator pairs phi and z strip hits of one chamber layer into space
+points for the level-1 muon trigger of a barrel muon readout concentrator.
+Hits arrive on eight valid/ready streams on the 80 MHz core clock. Each
+stream files its hits into its own 512x32 SRAM bank by window, sector and
+layer. Four copies of the hardened partition ``pair_engine``
+(``u_engine0`` to ``u_engine3``) read one layer window at a time, cross
+every phi hit with every z hit of that layer window, test time and
+amplitude against the layer's cuts, resolve ghosts so that each hit joins
+at most one point, and emit the surviving points sorted by quality. A
+merger combines the four point streams into one 48-bit valid/ready output.
+A configuration ring on its own 20 MHz clock holds the per-layer cuts.
+
+Engine ``g`` serves sector group ``g`` (sectors 4g to 4g+3). Stream ``k``
+carries view ``k mod 2`` (0 is phi, 1 is z) of group ``k div 2`` and writes
+bank ``k`` only.
+
+The sizing parameter is ``HITS_PER_VIEW`` (N) in the package
+``associator_pkg``, planned at 8. The design supports N from 6 to 8, and
+elaboration fails for any other value. At N = 9 or 10, 16 pages of 4N words
+exceed the 512-word bank, the hit index no longer fits in 3 address bits,
+and a full layer window needs more than the 8 cycles that the throughput
+target allows. The engines are instantiated with no parameter override.
+
+2. Hit streams
+==============
+
+2.1 Handshake
+-------------
+
+Each stream is a valid/ready interface on ``core_clk``. A word is accepted
+in a cycle in which ``hit_valid[k]`` and ``hit_ready[k]`` are both high.
+The sender must hold a word and its valid until it is accepted.
+``hit_ready[k]`` is driven from a register, so the associator can accept a
+word in every cycle. Stream ``k`` uses ``hit_data[32k+31:32k]``.
+
+2.2 Hit word
+------------
+
+The hit word is given in the table below. A word with a nonzero amplitude
+is a hit. A word with amplitude zero is a marker.
+
+======== =========== ======================================================
+Bits     Field       Meaning
+======== =========== ======================================================
+[9:0]    strip       Strip number
+[15:10]  time        Hit time, unsigned, in units of the front end
+[23:16]  amplitude   Amplitude, nonzero for a hit, zero for a marker
+[25:24]  layer       Chamber layer, 0 to 3
+[27:26]  sector      Local sector within the stream's group, 0 to 3
+[29:28]  tag_pair    Two bits of the window's tag (first four hits only)
+[30]     list_end    Last hit of its sector and layer list in this window
+[31]     window_end  Last word of its window
+======== =========== ======================================================
+
+The group of a hit is given by the stream that carries it, so the upper
+sector bits of the front-end format are not sent. They carry the framing
+bits above instead. A full window of 8-hit lists therefore needs exactly
+128 words and no extra marker word, which the throughput target of
+section 6 requires.
+
+2.3 Window framing
+------------------
+
+A window is the set of hits of one bunch crossing on one stream. It is
+identified by an 8-bit tag. The rules for the sender are listed below.
+
+* Hits of a window are sent in ascending order of ``4*sector + layer``
+  (the list index). Hits of one list may come in any order.
+* ``list_end`` is set on the last hit of every nonempty list.
+* The first four hits of a window carry the tag in ``tag_pair``: hit 0
+  carries tag bits [1:0], hit 1 bits [3:2], hit 2 bits [5:4] and hit 3
+  bits [7:6]. Later hits send zero there.
+* A window with four hits or more ends with its last hit, which has
+  ``window_end`` set.
+* A window with fewer than four hits, empty windows included, ends with a
+  marker word. A marker has amplitude zero, ``window_end`` set, and the tag
+  in ``strip[7:0]``. Its other fields are zero.
+
+Every window is sent, empty or not, so that each stream marks every bunch
+crossing.
+
+The associator takes the window's tag from its first four hits when the
+window holds four hits or more, and from its marker otherwise. Tag pairs of
+missing hits read as zero. A marker always ends the window, whatever its
+``window_end`` bit says. A hit with ``window_end`` set ends the window after
+it has been filed.
+
+2.4 Filing and drops
+--------------------
+
+Each stream owns four window slots in its bank, used in turn. A slot holds
+16 lists of up to N hits, one for each sector and layer. The word address
+is ``{slot[1:0], sector[1:0], layer[1:0], hit[2:0]}``, and the bank stores
+the hit word unchanged.
+
+A hit is dropped, and counted in the stream's status (section 9.4), in
+these cases:
+
+* Overflow. The hit would be the (N+1)-th or later of its list.
+* Order error. Its list index is lower than that of an earlier hit of the
+  same window, or equal to that of a list that has already ended.
+
+A dropped hit still ends its list when ``list_end`` is set (not for an order
+error) and still ends its window when ``window_end`` is set. Its tag pair is
+still taken when it is one of the first four hits.
+
+A list ends at its ``list_end`` hit, at the first hit of a higher list, or
+at the end of the window. An empty list ends when a higher list begins.
+
+2.5 Ready
+---------
+
+``hit_ready[k]`` is low while the core reset is active. Outside reset it
+falls only when the stream's current window has ended and its next slot
+still holds an earlier window. It rises again in the cycle after that slot
+is freed. Hits are accepted from the third core clock cycle after
+``core_rst_n`` rises, at the latest.
+
+3. Window pairing and dispatch
+==============================
+
+3.1 Pairing by tag
+------------------
+
+For each group a dispatcher pairs the oldest phi window with the oldest z
+window that have not been dispatched or discarded. The pairing is decided
+once both tags are known, which may be before either window has ended.
+
+* Equal tags. The two windows are paired, and their layer windows are
+  dispatched as their lists end.
+* Different tags. Once the older of the two windows has ended, it is
+  discarded, its slot is freed, and the group's mismatch counter is
+  incremented. Tag ``a`` is older than tag ``b`` when ``(b - a) mod 256`` is
+  from 1 to 128.
+
+This realigns the two streams after a lost window end or after a core
+reset that caught them in different windows.
+
+3.2 Layer window dispatch
+-------------------------
+
+The layer window ``(sector, layer)`` of a paired window holds the phi and z
+lists of that index. The dispatcher takes the list indices 0 to 15 in
+ascending order. It skips an index whose phi or z list is empty, and
+dispatches an index once both of its lists have ended. When all 16 indices
+have been taken and both windows have ended, both slots are freed.
+
+Dispatch also waits for the first cut copy after a core reset (section 8)
+and for the dispatch enable of the control register.
+
+A dispatched layer window is read from both banks in parallel. Read cycle
+``i`` reads word ``i`` of the phi list and word ``i`` of the z list, for
+``i`` from 0 to max(phi count, z count) - 1, on consecutive cycles. The
+read data is registered beside the macro at the rising edge after the read
+and then crosses to the engine in one cycle. Consecutive layer windows of
+one group are read back to back with no idle cycle.
+
+3.3 Bank ports
+--------------
+
+Port 0 of each bank only writes (every word is written whole) and port 1
+only reads. A slot is read only after both of its windows were paired and
+the list has ended, and is written again only after it was freed, so the
+two ports never access the same address in one cycle. An assertion in the
+bank wrapper checks this in every cycle.
+
+4. Pair engine
+==============
+
+4.1 Pair test and quality
+-------------------------
+
+For phi hit ``i`` and z hit ``j`` of a layer window (both within their
+list's count), with the cuts of the layer taken when the layer window
+starts loading:
+
+* dt = \|time_phi - time_z\|, from 0 to 63.
+* da = \|amplitude_phi - amplitude_z\|, from 0 to 255.
+* The pair is a candidate when dt <= cut time window and
+  da <= cut amplitude window.
+* quality = 255 - min(255, 4*dt + floor(da / 2)).
+
+4.2 Ghost resolution
+--------------------
+
+Resolution runs in rounds on the candidate matrix.
+
+1. For each row ``i`` with a remaining candidate, its best column is the
+   candidate of highest quality, the lower z index on a tie.
+2. For each column ``j``, its best row is the candidate of highest quality,
+   the lower phi index on a tie.
+3. Each pair that is the best of its row and of its column is accepted.
+   Its row and its column are removed.
+4. Rounds repeat until no candidate is left.
+
+The candidate that is highest in quality, then lowest in phi index, then
+lowest in z index, is always accepted, so every round accepts at least one
+point and at most min(phi count, z count) rounds are needed. Each hit joins
+at most one point.
+
+4.3 Point order
+---------------
+
+The accepted points of a layer window are emitted in descending quality,
+then ascending phi index, then ascending z index. Points of one engine
+leave in the order of their layer windows.
+
+4.4 Space point
+---------------
+
+The engine emits the 46-bit word below on ``point_data``. The top inserts
+the group, which makes the 48-bit output word of section 5.
+
+======== ============ ====================================================
+Bits     Field        Meaning
+======== ============ ====================================================
+[9:0]    phi_strip    Strip of the phi hit
+[19:10]  z_strip      Strip of the z hit
+[25:20]  time         Time of the phi hit
+[33:26]  quality      Quality of section 4.1
+[35:34]  layer        Layer
+[37:36]  sector       Local sector
+[45:38]  tag          Window tag
+======== ============ ====================================================
+
+4.5 Engine stages
+-----------------
+
+The engine's stages follow the content. The load takes max(phi count, z
+count) cycles, evaluation one cycle, resolution one cycle per round with
+each round's points inserted into a sorted list, and emission one cycle per
+point. Each stage takes at most N cycles and stages are separated by one
+buffer each, so the engine accepts a full layer window every N cycles when
+its output is not blocked. It has two layer-window input buffers.
+
+4.6 Load port
+-------------
+
+The dispatcher sends a layer window as max(phi count, z count) words on
+consecutive cycles. ``load_valid`` is high for each word. ``load_first``
+marks the first, which also carries the header (``load_tag``,
+``load_sector``, ``load_layer``, ``load_phi_count``, ``load_z_count``).
+Word ``i`` of a view is meaningful only when ``i`` is below that view's
+count. Counts are from 1 to N.
+
+The engine returns one pulse of ``load_credit`` each time it frees a layer
+window input buffer. The dispatcher starts a layer window only while it
+holds a credit, and holds ``ENGINE_CREDITS`` (2) after a core reset.
+
+The engine checks that the layer and sector fields of every meaningful word
+equal the header. A mismatch raises ``page_error`` for one cycle, and the
+top counts it in the group's status. The word is still used.
+
+4.7 Point port
+--------------
+
+``point_valid`` carries one point per cycle. The engine sends a point only
+while it holds a credit, starts with ``MERGE_DEPTH`` (4) credits after a
+core reset, and gets one pulse of ``point_credit`` back for each point that
+the merger takes out of its queue. It sustains one point per cycle while
+the merger drains it every cycle.
+
+4.8 Cuts
+--------
+
+The cut ports carry all four layers' cut registers from the core copy
+(section 8). The engine registers them and takes the layer's values when a
+layer window's first word arrives, so a change takes effect between layer
+windows. ``cut_spare`` is not read by the frozen design.
+
+5. Point output
+===============
+
+``point_valid``, ``point_ready`` and ``point_data[47:0]`` form a
+valid/ready interface on ``core_clk``, driven from registers. The word is
+the engine's point with the group inserted.
+
+======== ============ ====================================================
+Bits     Field        Meaning
+======== ============ ====================================================
+[9:0]    phi_strip    Strip of the phi hit
+[19:10]  z_strip      Strip of the z hit
+[25:20]  time         Time of the phi hit
+[33:26]  quality      Quality
+[35:34]  layer        Layer
+[37:36]  sector       Local sector
+[39:38]  group        Sector group (engine)
+[47:40]  tag          Window tag
+======== ============ ====================================================
+
+The merger takes points from the four engine queues in round-robin order,
+one per cycle, starting after the engine served last. Points of one engine
+keep their order. The order between engines is otherwise free.
+``point_valid`` is low while the core reset is active.
+
+6. Throughput and latency
+=========================
+
+6.1 Throughput
+--------------
+
+With full 8-hit lists, one group's streams deliver a layer window every 8
+cycles, since a window of 16 layer windows is exactly 128 words. Each
+engine accepts one every 8 cycles, so the block takes one layer window
+every 2 cycles. At that rate the output carries one point per cycle when
+layer windows average two points. The bench reports the measured figure as
+``FIGURE window_cycles``, the cycles per layer window over the steady part
+of the sustained workload. The limit is 2.0.
+
+6.2 Latency
+-----------
+
+Latency is counted from the cycle in which the last hit of a layer window
+is accepted (the later of its two streams) to the cycle in which its last
+point is accepted at the output. Waiting behind an earlier layer window on
+the same engine, or behind other engines' points at the merger, is
+contention and is not counted. The limit is 36 cycles. The budget for a
+full 8 x 8 layer window with eight points is given in the table below.
+
+=============================================== ==========
+Step                                            Cycles
+=============================================== ==========
+Last hit filed, list end recorded               1
+Dispatcher pick, first read address at macro    1
+SRAM read and register beside the macro         1
+Crossing into the engine                        1
+Remaining seven words loaded                    7
+Pair evaluation                                 1
+Ghost resolution with the sort overlapped       8
+Emission of eight points                        8
+Merger queue and output register                2
+Total                                           30
+=============================================== ==========
+
+The bench reports the worst measured case of that layer window, with its
+engine and the output idle, as ``FIGURE idle_latency_cycles``. It also
+reports ``FIGURE track_latency_cycles``, the latency of a whole window
+holding one hit per view in each layer of one sector.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are listed in the table below.
+
+=========== ========= ====================================================
+Clock       Period    Use
+=========== ========= ====================================================
+core_clk    12.5 ns   Streams, banks, dispatch, engines, merger
+ring_clk    50 ns     Configuration ring node and cut registers
+=========== ========= ====================================================
+
+The two clocks are asynchronous. In shift mode both run at 50 ns.
+
+7.2 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop synchronizer of its own
+domain. The clocks must run during reset.
+
+================ ============== ==========================================
+Reset            Minimum        What it clears
+================ ============== ==========================================
+core_rst_n       4 core cycles  Windows, slots, dispatch, engines, merger,
+                                status counters, the core's cut copy and
+                                the core side of the exchange
+ring_rst_n       4 ring cycles  Ring node, cut and control registers,
+                                framing counter, ring side of the exchange
+================ ============== ==========================================
+
+The minimum covers the two synchronizer stages and one more cycle for the
+synchronous reset of the ring registers (section 8.2).
+
+While ``core_rst_n`` is active, ``hit_ready`` and ``point_valid`` are low
+and ring reads return the last status copy. The ring registers keep their
+values. After the reset, hits are accepted at once and dispatch waits for
+the first completed exchange, which brings the cuts into the core.
+
+While ``ring_rst_n`` is active, the ring node forwards no frame
+(``ring_out_frame`` and ``ring_out_data`` are low) and its registers return
+to their defaults. The core keeps its cut copy and goes on working until
+the first exchange after the ring reset brings the defaults.
+
+7.3 Modes
+---------
+
+There are two timing modes. In ``func``, ``scan_en`` and ``test_mode`` are
+low. In ``shift``, both are high and both clocks run at 50 ns. Capture runs
+at the shift rate with ``scan_en`` low. ``test_mode`` bypasses the reset
+synchronizers, so that the reset ports act directly, and ``scan_en`` turns
+on every clock gate and selects the scan path of every flip-flop.
+
+8. Configuration crossing
+=========================
+
+8.1 Exchange
+------------
+
+The core copies the ring domain's cut and control registers through a
+four-phase request and acknowledge exchange. Status travels the other way in
+the same exchange.
+
+1. The core loads its status holding register and raises ``req``.
+2. The ring domain sees ``req`` high and ``ack`` low. In one ring cycle it
+   loads the cut holding register from the cut and control registers,
+   copies the core's status holding register into its status copy, and
+   raises ``ack``.
+3. The core sees ``ack`` high, copies the cut holding register into its cut
+   copy, marks the copy valid and lowers ``req``.
+4. The ring domain sees ``req`` low and lowers ``ack``.
+5. The core sees ``ack`` low and starts again at step 1.
+
+``req`` and ``ack`` each pass a two-flop synchronizer. The holding
+registers are qualified crossings: each is loaded only in step 1 or 2 and
+read only after the other side has seen the matching edge. After a core
+reset the core waits for ``ack`` low before step 1. One exchange takes
+about four ring cycles and six core cycles (under 0.3 us), so a register
+write reaches the core within two exchanges.
+
+8.2 Reset inside an exchange
+----------------------------
+
+The cut, control and ``ack`` registers of the ring domain are reset
+synchronously, by ``ring_rst_n`` through a two-flop synchronizer with no
+asynchronous clear. The cut holding register has no reset. A ring reset
+therefore takes effect at a ring clock edge, so the holding register takes
+either a whole old copy or nothing, never a mix of old values and defaults.
+If the reset lowers ``ack`` while the core waits for it to fall, the core
+copies the unchanged holding register again, which repeats the last valid
+copy. The next exchange after the reset brings the defaults.
+
+9. Configuration ring
+=====================
+
+9.1 Frames
+----------
+
+The ring is byte-wide on ``ring_clk``. ``ring_in_frame`` is high for each
+byte of a frame. A frame is five bytes: a command byte, then four data
+bytes, most significant first. Bytes outside a frame pass unchanged.
+
+==================== ====================================================
+Command byte bits    Meaning
+==================== ====================================================
+[7:6]                01 read, 10 write, 00 and 11 no operation
+[5:0]                Register address
+==================== ====================================================
+
+Every byte passes the node with a delay of two ring cycles, frame bit
+included. A read of one of the node's addresses replaces the four data
+bytes with the register's value. A write to one of them updates the
+register when the fifth byte arrives. Frames for other addresses pass
+unchanged. A run of frame bytes shorter or longer than five is a framing
+error. It passes unchanged, changes no register, and is counted once.
+
+9.2 Register map
+----------------
+
+The node's registers are listed in the table below. Writes to read-only
+registers are ignored.
+
+========== ================== ====== ====================================
+Address    Register           Access Reset value
+========== ================== ====== ====================================
+0x00-0x03  cut_layer0 to 3    RW     0x0000_2004
+0x04       control            RW     0x0000_0001
+0x10-0x17  stream_status0-7   RO     0
+0x18-0x1B  group_status0-3    RO     0
+0x1C       ring_status        RO     0
+========== ================== ====== ====================================
+
+9.3 Cut and control registers
+-----------------------------
+
+The fields of each cut register are given below. Other bits read as zero.
+
+========== ============== ================================================
+Bits       Field          Meaning
+========== ============== ================================================
+[5:0]      time_window    Largest accepted time difference (reset 4)
+[15:8]     amp_window     Largest accepted amplitude difference (reset 32)
+[23:16]    spare          Reserved for later cuts, carried to the engines
+========== ============== ================================================
+
+The control register has one field, ``dispatch_enable`` in bit 0 (reset
+1). While it is 0, no layer window is dispatched, and the streams stop
+once all slots are full.
+
+The engines receive ``cut_time[6l+5:6l]``, ``cut_amplitude[8l+7:8l]`` and
+``cut_spare[8l+7:8l]`` for layer ``l``.
+
+9.4 Status registers
+--------------------
+
+Counters saturate at 255 and are cleared only by the core reset. A ring
+read returns the last copy taken in an exchange.
+
+================ ========== ==============================================
+Register         Bits       Count
+================ ========== ==============================================
+stream_status k  [7:0]      Hits of stream k dropped for overflow
+stream_status k  [15:8]     Hits of stream k dropped for order errors
+group_status g   [7:0]      Windows of group g discarded by tag mismatch
+group_status g   [15:8]     Page-check errors of engine g
+ring_status      [7:0]      Framing errors (ring domain, ring reset)
+================ ========== ==============================================
+
+10. Test
+========
+
+Scan is full. Every flip-flop is a scan flip-flop and every clock gate takes
+``scan_en`` as its test enable. Chains never cross clock domains, are at
+most 1,000 flip-flops long, and never end on a synchronizer's first stage.
+Each engine has five chains on ``scan_in[4:0]`` and ``scan_out[4:0]``. The
+top brings engine ``g``'s chain ``c`` to ``scan_in[5g+c]`` and
+``scan_out[5g+c]``, and its own core chains to bits 20 to 25 and its ring
+chain to bit 26.
