@@ -112,7 +112,8 @@ these cases:
 * Order error. Its list index is lower than that of an earlier hit of the
   same window, or equal to that of a list that has already ended.
 
-A dropped hit still ends its list when ``list_end`` is set (not for an order
+A hit that is both an order error and an overflow is counted once, as an
+order error. A dropped hit still ends its list when ``list_end`` is set (not for an order
 error) and still ends its window when ``window_end`` is set. Its tag pair is
 still taken when it is one of the first four hits.
 
@@ -143,7 +144,7 @@ once both tags are known, which may be before either window has ended.
 * Different tags. Once the older of the two windows has ended, it is
   discarded, its slot is freed, and the group's mismatch counter is
   incremented. Tag ``a`` is older than tag ``b`` when ``(b - a) mod 256`` is
-  from 1 to 128.
+  from 1 to 127. At exactly 128 the phi window counts as the older one.
 
 This realigns the two streams after a lost window end or after a core
 reset that caught them in different windows.
@@ -466,7 +467,10 @@ included. A read of one of the node's addresses replaces the four data
 bytes with the register's value. A write to one of them updates the
 register when the fifth byte arrives. Frames for other addresses pass
 unchanged. A run of frame bytes shorter or longer than five is a framing
-error. It passes unchanged, changes no register, and is counted once.
+error. It is counted once and changes no register. Its bytes pass
+unchanged, except that a read command replaces the second to fifth bytes of
+its run as they pass, because the node can't know the run's length in
+time.
 
 9.2 Register map
 ----------------

@@ -113,7 +113,7 @@ def list_index_of(word: int) -> int:
 # ============================================================================
 
 def window_words(tag: int, hits: list[Hit]) -> list[int]:
-    """Word sequence for one window, hits in list order, arrival order kept within a list."""
+    """Words of one window. Hits are sorted by list index and keep their order within a list."""
     ordered = sorted(hits, key=lambda hit: hit.list_index)
     words = []
     for position, hit in enumerate(ordered):
@@ -182,6 +182,8 @@ class Stream:
         if window.hit_count < TAG_HITS:
             window.tag_bits |= _field(word, HIT_TAG_PAIR_LSB, 2) << (2 * window.hit_count)
         window.hit_count += 1
+        if window.hit_count == TAG_HITS:
+            window.tag = window.tag_bits
 
         # List checks and filing
         index = list_index_of(word)
@@ -416,6 +418,8 @@ class Associator:
                         for g in range(GROUPS)]
         self.layer_windows: list[list[LayerWindow]] = [[] for _ in range(GROUPS)]
         self.points: list[list[Point]] = [[] for _ in range(GROUPS)]
+
+        # Filing by field keeps every page consistent, so only a corrupted bank raises these
         self.page_errors = [0] * GROUPS
 
     def send(self, stream: int, word: int) -> None:
