@@ -429,9 +429,10 @@ the same exchange.
 ``req`` and ``ack`` each pass a two-flop synchronizer. The holding
 registers are qualified crossings: each is loaded only in step 1 or 2 and
 read only after the other side has seen the matching edge. After a core
-reset the core waits for ``ack`` low before step 1. One exchange takes
-about four ring cycles and six core cycles (under 0.3 us), so a register
-write reaches the core within two exchanges.
+reset the core waits for ``ack`` low before step 1. With the two
+synchronizer stages in each direction, one exchange takes four to six ring
+cycles and six to eight core cycles (under 0.4 us), so a register write
+reaches the core within two exchanges.
 
 8.2 Reset inside an exchange
 ----------------------------
@@ -441,9 +442,9 @@ synchronously, by ``ring_rst_n`` through a two-flop synchronizer with no
 asynchronous clear. The cut holding register has no reset. A ring reset
 therefore takes effect at a ring clock edge, so the holding register takes
 either a whole old copy or nothing, never a mix of old values and defaults.
-If the reset lowers ``ack`` while the core waits for it to fall, the core
-copies the unchanged holding register again, which repeats the last valid
-copy. The next exchange after the reset brings the defaults.
+A ring reset can only lower ``ack``. The core copies when ``ack`` rises, so
+the reset never causes a copy, and the next exchange after the reset brings
+the defaults.
 
 9. Configuration ring
 =====================
@@ -465,8 +466,9 @@ Command byte bits    Meaning
 Every byte passes the node with a delay of two ring cycles, frame bit
 included. A read of one of the node's addresses replaces the four data
 bytes with the register's value. A write to one of them updates the
-register when the fifth byte arrives. Frames for other addresses pass
-unchanged. A run of frame bytes shorter or longer than five is a framing
+register when the run ends after exactly five bytes, so frames must be
+separated by at least one cycle with ``ring_in_frame`` low. Frames for other
+addresses pass unchanged. A run of frame bytes shorter or longer than five is a framing
 error. It is counted once and changes no register. Its bytes pass
 unchanged, except that a read command replaces the second to fifth bytes of
 its run as they pass, because the node can't know the run's length in
@@ -511,8 +513,10 @@ The engines receive ``cut_time[6l+5:6l]``, ``cut_amplitude[8l+7:8l]`` and
 9.4 Status registers
 --------------------
 
-Counters saturate at 255 and are cleared only by the core reset. A ring
-read returns the last copy taken in an exchange.
+Stream and group counters saturate at 255 and are cleared only by the core
+reset. A ring read returns the last copy taken in an exchange. After a ring
+reset the copies read zero until the first exchange. The framing counter
+belongs to the ring domain and is cleared by the ring reset.
 
 ================ ========== ==============================================
 Register         Bits       Count
