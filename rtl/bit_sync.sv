@@ -1,0 +1,18 @@
+// ============================================================================
+// bit_sync.sv  two-flop level synchronizer
+// ============================================================================
+
+module bit_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1;
+
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    q      <= stage1;
+  end
+
+endmodule
