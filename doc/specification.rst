@@ -27,11 +27,28 @@ carries view ``k mod 2`` (0 is phi, 1 is z) of group ``k div 2`` and writes
 bank ``k`` only.
 
 The sizing parameter is ``HITS_PER_VIEW`` (N) in the package
-``associator_pkg``, planned at 8. The design supports N from 6 to 8, and
-elaboration fails for any other value. At N = 9 or 10, 16 pages of 4N words
-exceed the 512-word bank, the hit index no longer fits in 3 address bits,
-and a full layer window needs more than the 8 cycles that the throughput
-target allows. The engines are instantiated with no parameter override.
+``associator_pkg``. The design supports N from 6 to 8, and elaboration
+fails for any other value. At N = 9 or 10, 16 pages of 4N words exceed the
+512-word bank, the hit index no longer fits in 3 address bits, and a full
+layer window needs more than the 8 cycles that the throughput target
+allows. The engines are instantiated with no parameter override.
+
+N is set to 6, the value in the supported range whose engine comes nearest
+the planned 16,000 cells. The flow's synthesis (delay-driven mapping, before
+scan and repair) counted the engine at each value as given below.
+
+=== ================ ===================
+N   Engine cells     Engine cell area
+=== ================ ===================
+6   21,072           0.149 mm2
+7   28,422           0.196 mm2
+8   36,451           0.251 mm2
+=== ================ ===================
+
+The engine stays above its planned size at every N. The crossing holds N x N
+evaluators and 2N rows and columns of N(N-1)/2 ordering comparators, so it
+grows with the square of N as planned, but from a larger base than the plan
+assumed.
 
 2. Hit streams
 ==============
@@ -66,8 +83,8 @@ Bits     Field       Meaning
 
 The group of a hit is given by the stream that carries it, so the upper
 sector bits of the front-end format are not sent. They carry the framing
-bits above instead. A full window of 8-hit lists therefore needs exactly
-128 words and no extra marker word, which the throughput target of
+bits above instead. A full window of N-hit lists therefore needs exactly
+16N words and no extra marker word, which the throughput target of
 section 6 requires.
 
 2.3 Window framing
@@ -312,13 +329,14 @@ keep their order. The order between engines is otherwise free.
 6.1 Throughput
 --------------
 
-With full 8-hit lists, one group's streams deliver a layer window every 8
-cycles, since a window of 16 layer windows is exactly 128 words. Each
-engine accepts one every 8 cycles, so the block takes one layer window
-every 2 cycles. At that rate the output carries one point per cycle when
-layer windows average two points. The bench reports the measured figure as
-``FIGURE window_cycles``, the cycles per layer window over the steady part
-of the sustained workload. The limit is 2.0.
+With full lists of N hits, one group's streams deliver a layer window every
+N cycles, since a window of 16 layer windows is exactly 16N words, and each
+engine accepts one every N cycles. At N = 6 the streams and engines could
+take a layer window every 1.5 cycles. The output carries one point per
+cycle, so with layer windows of two points on average the output sets the
+rate at one layer window every 2 cycles. The bench reports the measured
+figure as ``FIGURE window_cycles``, the cycles per layer window over the
+steady part of the sustained workload. The limit is 2.0.
 
 6.2 Latency
 -----------
@@ -328,7 +346,9 @@ is accepted (the later of its two streams) to the cycle in which its last
 point is accepted at the output. Waiting behind an earlier layer window on
 the same engine, or behind other engines' points at the merger, is
 contention and is not counted. The limit is 36 cycles. The budget for a
-full 8 x 8 layer window with eight points is given in the table below.
+full 6 x 6 layer window with six points is given in the table below. The
+loading, resolution and emission steps each grow by one cycle for each step
+of N, so the same layer window at N = 8 takes 32 cycles.
 
 =============================================== ==========
 Step                                            Cycles
@@ -337,12 +357,13 @@ Last hit filed, list end recorded               1
 Dispatcher pick, first read address at macro    1
 SRAM read and register beside the macro         1
 Crossing into the engine                        1
-Remaining seven words loaded                    7
+Remaining five words loaded                     5
 Pair evaluation                                 1
-Ghost resolution with the sort overlapped       8
-Emission of eight points                        8
+Row and column orderings                        1
+Ghost resolution with the sort overlapped       6
+Emission of six points                          6
 Merger queue and output register                2
-Total                                           30
+Total                                           26
 =============================================== ==========
 
 The bench reports the worst measured case of that layer window, with its

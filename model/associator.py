@@ -10,7 +10,7 @@ from dataclasses import dataclass, field
 # Sizes and field positions
 # ============================================================================
 
-HITS_PER_VIEW  = 8
+HITS_PER_VIEW  = 6
 STREAMS        = 8
 GROUPS         = 4
 LAYERS         = 4

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import random
+import re
 from pathlib import Path
 
 import pytest
@@ -206,13 +207,20 @@ def test_short_window_without_marker_reads_missing_pairs_as_zero():
     assert stream.windows[0].tag == 0b1011
 
 
-def test_ninth_hit_overflows():
-    hits = [phi(time, 10, strip=time) for time in range(9)]
+def test_hit_beyond_the_list_overflows():
+    size = model.HITS_PER_VIEW
+    hits = [phi(time, 10, strip=time) for time in range(size + 1)]
     stream = model.Stream()
     feed(stream, model.window_words(0x21, hits))
     window = stream.windows[0]
-    assert [model.decode_hit(word).strip for word in window.lists[0]] == list(range(8))
+    assert [model.decode_hit(word).strip for word in window.lists[0]] == list(range(size))
     assert stream.overflow == 1 and window.ended and window.tag == 0x21
+
+
+def test_size_matches_the_package():
+    package = (Path(__file__).parents[1] / "rtl" / "associator_pkg.sv").read_text()
+    size = re.search(r"HITS_PER_VIEW\s*=\s*(\d+)", package)
+    assert size and int(size[1]) == model.HITS_PER_VIEW
 
 
 def test_overflow_follows_hits_per_view():
@@ -388,7 +396,7 @@ def test_ring_node_framing_error():
 
 
 def test_ring_node_status_copy():
-    block = group_block([(0x01, [phi(1, 5)] * 9)], [])
+    block = group_block([(0x01, [phi(1, 5)] * (model.HITS_PER_VIEW + 1))], [])
     node = model.RingNode()
     node.take_status(block)
     assert node.read(0x10) == 1

@@ -5,7 +5,7 @@
 package associator_pkg;
 
   // Sizing
-  localparam int HITS_PER_VIEW  = 8;
+  localparam int HITS_PER_VIEW  = 6;
   localparam int HIT_INDEX_BITS = 3;
   localparam int COUNT_BITS     = 4;
   localparam int STREAMS        = 8;

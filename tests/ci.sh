@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  checks run on every landing
+# ============================================================================
+# Each step runs to its end; the summary line counts them. A step that can't
+# run counts as failed.
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+threads=${THREADS:-4}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        tail -n 25 "$out/$name.log"
+        echo "--- $name FAILED (log $out/$name.log)"
+    fi
+}
+
+# Model and sizing parameter
+step model         python3 -m pytest model -q
+step sizes         bash tests/check_sizes.sh
+
+# Bench, mutants and design description at both levels
+step bench_top     signoff run signoff/associator.toml  --only lock,design,bench,mutants --out $out/signoff_associator -j "$threads"
+step bench_engine  signoff run signoff/pair_engine.toml --only lock,design,bench --out $out/signoff_pair_engine -j "$threads"
+
+# Engine through global placement, then its placement checks
+step flow_engine   make -f flow/Makefile DESIGN=pair_engine THREADS="$threads" ci
+step floorplan_engine python3 flow/check_floorplan.py build/pair_engine/4_2_scan.odb pair_engine
+step early_engine  signoff run signoff/pair_engine.toml --early build/pair_engine/4_2_scan.odb --out $out/early_pair_engine -j "$threads"
+
+# Top level: synthesis, floorplan checks and early constraints
+step flow_top      make -f flow/Makefile DESIGN=associator THREADS="$threads" floorplan
+step floorplan_top python3 flow/check_floorplan.py build/associator/2_floorplan.odb associator
+step early_top     signoff run signoff/associator.toml --early build/associator/1_synth.v --out $out/early_associator -j "$threads"
+
+echo "ci:$failures"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
