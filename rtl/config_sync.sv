@@ -48,7 +48,17 @@ module config_sync
   // Four-phase handshake
   // ==========================================================================
 
-  assign load_status = !req && !ack_sync;
+  // The status holding register must not follow the cleared counters while
+  // the core is in reset, because the ring domain may still be sampling it
+  // for a request that the reset has just withdrawn.
+  logic running;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) running <= 1'b0;
+    else             running <= 1'b1;
+  end
+
+  assign load_status = running && !req && !ack_sync;
   assign load_cut    = req && ack_sync;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin

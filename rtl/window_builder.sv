@@ -191,13 +191,25 @@ module window_builder
     end
   end
 
-  // Tag pairs of missing hits read as zero, so a new window clears the tag
-  always_ff @(posedge core_clk) begin
-    if (opening) slot_tag[write_slot] <= 8'd0;
-    if (head_taken && base_hits != 3'd4) begin
-      if (is_marker) slot_tag[write_slot] <= head_data[HIT_STRIP_LSB +: 8];
-      else           slot_tag[write_slot][2*base_hits[1:0] +: 2] <= tag_pair;
+  // Tag pairs of missing hits read as zero, so a new window starts from zero
+  logic [7:0] tag_next;
+
+  always_comb begin
+    tag_next = opening ? 8'd0 : slot_tag[write_slot];
+    if (is_marker) begin
+      tag_next = head_data[HIT_STRIP_LSB +: 8];
+    end else begin
+      case (base_hits[1:0])
+        2'd0:    tag_next[1:0] = tag_pair;
+        2'd1:    tag_next[3:2] = tag_pair;
+        2'd2:    tag_next[5:4] = tag_pair;
+        default: tag_next[7:6] = tag_pair;
+      endcase
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (head_taken && base_hits != 3'd4) slot_tag[write_slot] <= tag_next;
   end
 
   // ==========================================================================

@@ -9,3 +9,48 @@ design  = "designs/pair_engine.json"
 synth = "build/pair_engine/1_synth.v"
 odb   = "build/pair_engine/6_final.odb"
 gds   = "build/pair_engine/6_final.gds"
+
+# The bench tests the engine where it stands, beside the top's SRAMs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pair_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pair_engine.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The top takes 60% of the period at data ports and 50% at scan ports.
+
+[[timing.port]]
+name       = ["scan_en", "scan_in*", "scan_out*"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "sky130_fd_sc_hd__buf_2"
+load_ff    = 10
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "sky130_fd_sc_hd__buf_2"
+load_ff    = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after global placement"

@@ -1,0 +1,62 @@
+{
+  "top": "pair_engine",
+  "files": [
+    "rtl/associator_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/prefix_adder.sv",
+    "rtl/pair_evaluator.sv",
+    "rtl/pair_matrix.sv",
+    "rtl/hit_loader.sv",
+    "rtl/ghost_resolver.sv",
+    "rtl/point_sorter.sv",
+    "rtl/point_buffer.sv",
+    "rtl/pair_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 12.5, "target_ns": 12.5}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "associator_tb",
+    "instance": "dut.u_engine0",
+    "files": [
+      "rtl/bit_sync.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sram_bank.sv",
+      "rtl/window_builder.sv",
+      "rtl/dispatcher.sv",
+      "rtl/point_merger.sv",
+      "rtl/config_sync.sv",
+      "rtl/config_ring.sv",
+      "rtl/associator.sv",
+      "tb/associator_tb_pkg.sv",
+      "tb/associator_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases/model_stimulus.hex", "tests/cases/model_points.hex"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=back_to_back",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=both_resets +seed=6",
+      "+test=errors",
+      "+test=backpressure +seed=8",
+      "+test=ghosts +seed=9",
+      "+test=ring +seed=10",
+      "+test=model",
+      "+test=random +seed=12"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/associator.py",
+  "macros": [],
+  "platform": "sky130hd",
+  "flow": {"config": "flow/pair_engine/config.mk", "sdc": ["constraints/pair_engine.sdc"]},
+  "goal": {"figure": "bench_window_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
