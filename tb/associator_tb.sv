@@ -375,6 +375,9 @@ module associator_tb;
   bit          point_ready_next = 1;
   longint      accepted_windows [STREAMS];
   longint      last_accept_cycle [STREAMS];
+  int          words_accepted [STREAMS];
+  int          mark_word [STREAMS];
+  longint      mark_cycle [STREAMS];
   longint      first_accept_cycle [STREAMS];
   longint      stall_cycles [STREAMS];
   longint      release_cycle = 0;
@@ -463,6 +466,8 @@ module associator_tb;
     filed_window finished;
     last_accept_cycle[stream] = cycle;
     if (first_accept_cycle[stream] == 0) first_accept_cycle[stream] = cycle;
+    words_accepted[stream]++;
+    if (words_accepted[stream] == mark_word[stream]) mark_cycle[stream] = cycle;
     finished = filer[stream].accept(word, $time);
     if (finished != null) begin
       accepted_windows[stream]++;
@@ -989,6 +994,30 @@ module associator_tb;
     for (int layer = 0; layer < LAYERS; layer++) plan_diagonal(plan, 2, layer, 1);
     measure_latency(0, plan, LAYERS, latency);
     $display("FIGURE track_latency_cycles %0d", latency);
+
+    // Two full layers in one window
+    // The first layer window is timed from its own last hit, so it must
+    // leave without waiting for the second layer or the window's end.
+    begin
+      longint first_seen;
+      longint layer_last_hit;
+      plan = new();
+      plan_points(plan, 1, 0, HITS_PER_VIEW, HITS_PER_VIEW, HITS_PER_VIEW);
+      plan_points(plan, 1, 1, HITS_PER_VIEW, HITS_PER_VIEW, HITS_PER_VIEW);
+      for (int k = 2; k < 4; k++) mark_word[k] = words_accepted[k] + HITS_PER_VIEW;
+      first_seen = received[1].size();
+      send_window(1, plan);
+      for (int n = 0; n < 400 && received[1].size() < first_seen + HITS_PER_VIEW; n++) @(posedge core_clk);
+      if (received[1].size() < first_seen + HITS_PER_VIEW) begin
+        fail("latency: the first layer window of a two-layer window gave too few points");
+      end else begin
+        layer_last_hit = mark_cycle[2] > mark_cycle[3] ? mark_cycle[2] : mark_cycle[3];
+        latency = received_cycle[1][first_seen + HITS_PER_VIEW - 1] - layer_last_hit;
+        $display("first layer window of a two-layer window: %0d cycles", latency);
+        if (latency > 36) fail($sformatf("first layer window of a two-layer window took %0d cycles", latency));
+      end
+      drain_and_check("latency, two-layer window");
+    end
   endtask
 
   // Full layer windows back to back on engine 0, one every HITS_PER_VIEW cycles
@@ -1503,6 +1532,9 @@ module associator_tb;
       accepted_windows[k] = 0;
       last_accept_cycle[k] = 0;
       first_accept_cycle[k] = 0;
+      words_accepted[k] = 0;
+      mark_word[k] = 0;
+      mark_cycle[k] = 0;
       stall_cycles[k] = 0;
     end
     for (int g = 0; g < GROUPS; g++) begin
