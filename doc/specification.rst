@@ -143,8 +143,9 @@ at the end of the window. An empty list ends when a higher list begins.
 ``hit_ready[k]`` is low while the core reset is active. Outside reset it
 falls only when the stream's current window has ended and its next slot
 still holds an earlier window. It rises again in the cycle after that slot
-is freed. Hits are accepted from the third core clock cycle after
-``core_rst_n`` rises, at the latest.
+is freed. After a core reset, ``hit_ready`` rises at the third rising edge
+of ``core_clk`` after ``core_rst_n`` rises (two synchronizer stages, then the
+ready register), so the first word can be accepted at the fourth.
 
 3. Window pairing and dispatch
 ==============================
