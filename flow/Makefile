@@ -1,0 +1,194 @@
+# ============================================================================
+# Makefile  implementation flow stages of one design
+# ============================================================================
+
+DESIGN        ?= pair_engine
+THREADS       ?= 4
+ROUTE_THREADS ?= 8
+
+FLOW_DIR    := flow
+DESIGN_DIR  := $(FLOW_DIR)/$(DESIGN)
+BUILD_DIR   ?= build/$(DESIGN)
+STAMP_DIR   := $(BUILD_DIR)/stamps
+LOG_DIR     := $(BUILD_DIR)/logs
+REPORT_DIR  := $(BUILD_DIR)/reports
+VIEW_DIR    := $(BUILD_DIR)/views
+
+PYTHON   ?= python3
+YOSYS    ?= yosys
+OPENROAD ?= openroad
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+PDK_ROOT     ?= /opt/pdk
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/sky130hd
+LIB_DIR      := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+RCX_DIR      := $(PDK_ROOT)/sky130A/libs.tech/openlane
+
+TECH_LEF  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+TT_LIB    := $(LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+SLOW_LIB  := $(LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB  := $(LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+RCX_MAX   := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+RCX_NOM   := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+RCX_MIN   := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+CELL_GDS  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+TAP_CELL         := sky130_fd_sc_hd__tapvpwrvgnd_1
+TIE_CELL         := sky130_fd_sc_hd__conb_1
+ABC_DRIVER_CELL  := sky130_fd_sc_hd__buf_1
+ABC_LOAD_FF      := 5
+DONT_USE_CELLS   := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
+                    sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+include $(DESIGN_DIR)/config.mk
+
+DESIGN_CONFIG := $(wildcard $(DESIGN_DIR)/config.mk $(DESIGN_DIR)/config.tcl)
+DESIGN_HOOKS  := $(wildcard $(DESIGN_DIR)/floorplan.py $(DESIGN_DIR)/floorplan.tcl \
+                   $(DESIGN_DIR)/pins.py $(DESIGN_DIR)/pdn.tcl)
+LAYER_RC      := $(BUILD_DIR)/layer_rc.tcl
+COMMON_TCL    := $(FLOW_DIR)/scripts/open.tcl $(FLOW_DIR)/scripts/checks.tcl
+TIMING_INPUTS := $(LAYER_RC) $(SDC_FILE) /opt/signoff/sdc.tcl
+
+export DESIGN DESIGN_TOP DESIGN_DIR BUILD_DIR REPORT_DIR VIEW_DIR FLOW_DIR THREADS
+export TECH_LEF CELL_LEF TT_LIB SLOW_LIB FAST_LIB LAYER_RC SDC_FILE
+export TAP_CELL TIE_CELL ABC_DRIVER_CELL ABC_LOAD_FF DONT_USE_CELLS
+export RTL_FILES CLOCK_PERIOD_NS PYTHON RCX_MAX RCX_NOM RCX_MIN
+
+OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+PYTHON_RUN   := $(OPENROAD) -python -no_splash -exit -threads $(THREADS)
+ROUTE_RUN    := $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+STAMP        := $(PYTHON) $(FLOW_DIR)/tools/stamp.py
+CHECK_LOG    := $(PYTHON) $(FLOW_DIR)/tools/check_log.py
+
+ifeq ($(.DEFAULT_GOAL),)
+.DEFAULT_GOAL := place
+endif
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan pdn place cts grt route fill final gds views ci image clean-design
+
+$(BUILD_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(VIEW_DIR):
+	mkdir -p $@
+
+# Layer RC from the kit's extraction rules
+$(LAYER_RC): FORCE | $(BUILD_DIR)
+	$(PYTHON) $(FLOW_DIR)/tools/layer_rc.py --slow $(RCX_MAX) --typical $(RCX_NOM) --fast $(RCX_MIN) --out $@
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes. Its stamp is
+# rewritten only then, so fresh checkouts with new file dates rebuild nothing.
+
+# 1 synthesis
+$(STAMP_DIR)/1_synth: FORCE | $(STAMP_DIR)
+	$(STAMP) $@ $(RTL_FILES) $(DESIGN_CONFIG) $(FLOW_DIR)/scripts/synth.tcl \
+	  $(FLOW_DIR)/scripts/abc_delay.script \
+	  --value "RTL_FILES=$(RTL_FILES)" --value "DONT_USE_CELLS=$(DONT_USE_CELLS)"
+
+$(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/1_synth | $(LOG_DIR) $(REPORT_DIR)
+	STAGE_OUT=$@ $(YOSYS) -q -l $(LOG_DIR)/1_synth.log -c $(FLOW_DIR)/scripts/synth.tcl
+
+# stage_rule NAME, INPUT, SCRIPT, RUNNER, EXTRA INPUTS, THREADS
+# One session reads INPUT and writes build/DESIGN/NAME.odb.
+define stage_rule
+$(STAMP_DIR)/$(1): $(2) $(LAYER_RC) FORCE | $(STAMP_DIR)
+	$(STAMP) $$@ $(2) $(DESIGN_CONFIG) $(COMMON_TCL) $(3) $(5) \
+	  --value "THREADS=$(or $(6),$(THREADS))"
+
+$(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1) | $(LOG_DIR) $(REPORT_DIR)
+	STAGE_IN=$(2) STAGE_OUT=$$@ STAGE=$(1) $(4) $(3) > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/$(1).log; exit 1; }
+	$(CHECK_LOG) $(LOG_DIR)/$(1).log
+endef
+
+$(eval $(call stage_rule,2_floorplan,$(BUILD_DIR)/1_synth.v,$(FLOW_DIR)/scripts/floorplan.py,$(PYTHON_RUN),$(DESIGN_HOOKS) $(FLOW_DIR)/scripts/scan.py))
+$(eval $(call stage_rule,3_pdn,$(BUILD_DIR)/2_floorplan.odb,$(FLOW_DIR)/scripts/pdn.tcl,$(OPENROAD_RUN),$(DESIGN_HOOKS)))
+$(eval $(call stage_rule,4_1_global_place,$(BUILD_DIR)/3_pdn.odb,$(FLOW_DIR)/scripts/global_place.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
+$(eval $(call stage_rule,4_2_scan,$(BUILD_DIR)/4_1_global_place.odb,$(FLOW_DIR)/scripts/scan.py,$(PYTHON_RUN),))
+$(eval $(call stage_rule,4_place,$(BUILD_DIR)/4_2_scan.odb,$(FLOW_DIR)/scripts/place.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
+$(eval $(call stage_rule,5_1_cts,$(BUILD_DIR)/4_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
+$(eval $(call stage_rule,5_2_grt,$(BUILD_DIR)/5_1_cts.odb,$(FLOW_DIR)/scripts/grt.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
+$(eval $(call stage_rule,5_3_route,$(BUILD_DIR)/5_2_grt.odb,$(FLOW_DIR)/scripts/route.tcl,$(ROUTE_RUN),$(TIMING_INPUTS),$(ROUTE_THREADS)))
+$(eval $(call stage_rule,5_4_fill,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/fill.tcl,$(OPENROAD_RUN),))
+$(eval $(call stage_rule,6_final,$(BUILD_DIR)/5_4_fill.odb,$(FLOW_DIR)/scripts/final.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
+
+synth:     $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn:       $(BUILD_DIR)/3_pdn.odb
+place:     $(BUILD_DIR)/4_place.odb
+cts:       $(BUILD_DIR)/5_1_cts.odb
+grt:       $(BUILD_DIR)/5_2_grt.odb
+route:     $(BUILD_DIR)/5_3_route.odb
+fill:      $(BUILD_DIR)/5_4_fill.odb
+final:     $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+
+# Stream
+# The final stage writes the DEF beside its database.
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/scripts/stream.py | $(LOG_DIR)
+	STREAM_DEF=$(BUILD_DIR)/6_final.def STREAM_OUT=$@ CELL_GDS=$(CELL_GDS) LAYER_MAP=$(LAYER_MAP) \
+	  DESIGN_TOP=$(DESIGN_TOP) klayout -zz -r $(FLOW_DIR)/scripts/stream.py > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/6_final_gds.log; exit 1; }
+
+gds: $(BUILD_DIR)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Views for the level above
+# ----------------------------------------------------------------------------
+
+VIEW_CORNERS ?= ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_SOURCE  ?= 4_place
+
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
+
+$(STAMP_DIR)/views: $(BUILD_DIR)/$(VIEW_SOURCE).odb $(LAYER_RC) FORCE | $(STAMP_DIR)
+	$(STAMP) $@ $(BUILD_DIR)/$(VIEW_SOURCE).odb $(TIMING_INPUTS) $(DESIGN_CONFIG) $(COMMON_TCL) \
+	  $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/tools/lef_antenna.py --value "VIEW_CORNERS=$(VIEW_CORNERS)"
+
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_LIBS) &: $(STAMP_DIR)/views | $(VIEW_DIR) $(LOG_DIR)
+	for corner in abstract $(VIEW_CORNERS); do \
+	  STAGE_IN=$(BUILD_DIR)/$(VIEW_SOURCE).odb VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$$corner \
+	    $(OPENROAD_RUN) $(FLOW_DIR)/scripts/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -n 30 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
+	done
+
+views: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_LIBS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Synthesis through global placement and scan stitching, then the design
+# checks on that database. Any finding stops the target.
+
+ci: $(BUILD_DIR)/4_2_scan.odb $(LAYER_RC) | $(LOG_DIR)
+	STAGE_IN=$(BUILD_DIR)/4_2_scan.odb $(OPENROAD_RUN) $(FLOW_DIR)/scripts/ci.tcl \
+	  > $(LOG_DIR)/ci.log 2>&1 || { tail -n 30 $(LOG_DIR)/ci.log; exit 1; }
+	$(CHECK_LOG) $(LOG_DIR)/ci.log
+	@echo "ci: $(DESIGN) passed"
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+IMAGE_STAGE ?= 4_place
+IMAGE_WIDTH ?= 300
+
+$(BUILD_DIR)/$(IMAGE_STAGE).png: $(BUILD_DIR)/$(IMAGE_STAGE).odb | $(LOG_DIR)
+	echo 'read_db $<; write_def $(BUILD_DIR)/$(IMAGE_STAGE).def' > $(BUILD_DIR)/image.tcl
+	$(OPENROAD_RUN) $(BUILD_DIR)/image.tcl > $(LOG_DIR)/image.log 2>&1
+	IMAGE_DEF=$(BUILD_DIR)/$(IMAGE_STAGE).def IMAGE_OUT=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  klayout -zz -r $(FLOW_DIR)/scripts/image.py >> $(LOG_DIR)/image.log 2>&1
+
+image: $(BUILD_DIR)/$(IMAGE_STAGE).png
+
+clean-design:
+	rm -rf $(BUILD_DIR)

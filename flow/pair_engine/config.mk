@@ -1,0 +1,11 @@
+# ============================================================================
+# config.mk  pair engine sources and constraints
+# ============================================================================
+
+DESIGN_TOP      := pair_engine
+DESIGN_JSON     := designs/pair_engine.json
+SDC_FILE        := constraints/pair_engine.sdc
+CLOCK_PERIOD_NS := 12.5
+
+# RTL list of the design description, package first
+RTL_FILES ?= $(shell $(PYTHON) $(FLOW_DIR)/tools/design_files.py $(DESIGN_JSON))

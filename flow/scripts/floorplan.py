@@ -1,0 +1,86 @@
+# ============================================================================
+# floorplan.py  outline, rows, tracks, pins, taps and scan flops
+# ============================================================================
+
+import importlib.util
+import os
+import pathlib
+import sys
+
+from openroad import Design, Tech
+
+sys.path.insert(0, str(pathlib.Path(__file__).parent))
+import scan  # noqa: E402
+
+environment = os.environ
+design_dir = pathlib.Path(environment["DESIGN_DIR"])
+
+tech = Tech()
+tech.readLef(environment["TECH_LEF"])
+tech.readLef(environment["CELL_LEF"])
+tech.readLiberty(environment["SLOW_LIB"])
+design = Design(tech)
+design.readVerilog(environment["STAGE_IN"])
+design.link(environment["DESIGN_TOP"])
+design.evalTclString(f"source {design_dir}/config.tcl")
+
+
+def setting(name):
+    return design.evalTclString(f"set ::{name}")
+
+
+block = design.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                for inst in block.getInsts()) / dbu ** 2
+print(f"synthesis cell area {cell_area:.0f} um2 in {len(block.getInsts())} cells")
+
+spec = importlib.util.spec_from_file_location("design_floorplan", design_dir / "floorplan.py")
+design_floorplan = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(design_floorplan)
+
+die, core = design_floorplan.outline(cell_area, float(setting("core_utilization")))
+print(f"die  {die}")
+print(f"core {core}")
+design.evalTclString(
+    "initialize_floorplan -site unithd "
+    f"-die_area {{{' '.join(f'{value:.3f}' for value in die)}}} "
+    f"-core_area {{{' '.join(f'{value:.3f}' for value in core)}}}")
+design.evalTclString("make_tracks")
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+design_floorplan.place_pins(design, block, setting("pin_layer"))
+unplaced = [bterm.getName() for bterm in block.getBTerms()
+            if bterm.getFirstPinPlacementStatus() not in ("PLACED", "FIRM", "LOCKED")]
+if unplaced:
+    sys.exit(f"floorplan.py: pins left unplaced: {' '.join(unplaced)}")
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+design.evalTclString(
+    f"tapcell -distance {setting('tapcell_distance')} -tapcell_master {environment['TAP_CELL']}")
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+replaced = scan.replace_flops(block, tech.getDB())
+print(f"scan flops {replaced}")
+
+core_box = block.getCoreArea()
+core_area = core_box.dx() * core_box.dy() / dbu ** 2
+placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+                  for inst in block.getInsts()) / dbu ** 2
+print(f"utilization {100 * placed_area / core_area:.1f}% of {core_area:.0f} um2 core")
+
+design.writeDb(environment["STAGE_OUT"])

@@ -1,0 +1,49 @@
+# ============================================================================
+# route.tcl  detailed routing and antenna repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/open.tcl
+source $::env(FLOW_DIR)/scripts/checks.tcl
+
+set ::clock_tree_built 1
+open_stage
+set reports $::env(REPORT_DIR)
+
+# Detailed route
+set route_options [list \
+  -output_drc $reports/5_3_route_drc.rpt \
+  -bottom_routing_layer [design_setting min_routing_layer met1] \
+  -top_routing_layer [design_setting max_routing_layer met4] \
+  -drc_report_iter_step 10 \
+  -verbose 1]
+detailed_route {*}$route_options
+
+# Antennas
+# Each repair places diodes and routes again, up to three rounds.
+set round 0
+while {[check_antennas -report_file $reports/5_3_route_antenna.rpt] > 0 && $round < 3} {
+  repair_antennas -iterations 5 -ratio_margin [design_setting antenna_ratio_margin 30]
+  detailed_route {*}$route_options
+  incr round
+}
+
+# Results
+set violations 0
+if {[file exists $reports/5_3_route_drc.rpt]} {
+  set handle [open $reports/5_3_route_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "route violations $violations"
+puts "antenna nets [check_antennas]"
+if {![grt::have_routes] || ![drt::design_is_routed]} {
+  check_fail "design is not fully routed"
+}
+
+estimate_parasitics -placement
+report_stage 5_3_route
+
+global_connect
+check_supplies
+check_done
+write_stage

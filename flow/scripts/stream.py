@@ -1,0 +1,80 @@
+# ============================================================================
+# stream.py  GDS of a routed design from its DEF
+# ============================================================================
+
+import os
+import sys
+
+import pya
+
+environment = os.environ
+design = environment["DESIGN_TOP"]
+
+# DEF reader
+# LEF files are given with absolute paths, because the reader otherwise takes
+# them relative to the DEF's folder and silently drops the signal vias. The
+# kit's layer map puts pins on the drawing and the pin datatype both.
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.map_file = os.path.abspath(environment["LAYER_MAP"])
+lefdef.lef_files = [os.path.abspath(environment["TECH_LEF"]), os.path.abspath(environment["CELL_LEF"])]
+lefdef.read_lef_with_def = False
+lefdef.produce_cell_outlines = False
+lefdef.dbu = 0.001
+
+layout = pya.Layout()
+layout.read(environment["STREAM_DEF"], options)
+top_index = layout.cell(design).cell_index()
+
+# Cell layouts
+# The abstracts are emptied and filled from the kit's cell GDS.
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in environment["CELL_GDS"].split():
+    layout.read(path)
+
+# Top cell alone
+stream = pya.Layout()
+stream.dbu = layout.dbu
+top = stream.create_cell(design)
+top.copy_tree(layout.cell(design))
+
+errors = 0
+for cell in stream.each_cell():
+    if cell.is_empty():
+        print(f"stream.py: cell {cell.name} has no layout")
+        errors += 1
+
+# Shape counts
+# A GDS without cuts or pin labels streams without error, so both are counted.
+counts = {}
+for layer_index in stream.layer_indexes():
+    info = stream.get_info(layer_index)
+    shapes = 0
+    texts = 0
+    for iterator in [top.begin_shapes_rec(layer_index)]:
+        while not iterator.at_end():
+            if iterator.shape().is_text():
+                texts += 1
+            else:
+                shapes += 1
+            iterator.next()
+    counts[(info.layer, info.datatype)] = (shapes, texts)
+for (layer, datatype), (shapes, texts) in sorted(counts.items()):
+    print(f"layer {layer:3d}/{datatype:<3d} shapes {shapes:9d} texts {texts:6d}")
+
+for name, key in (("via", (68, 44)), ("via2", (69, 44)), ("via3", (70, 44))):
+    if counts.get(key, (0, 0))[0] == 0:
+        print(f"stream.py: no {name} cuts in the stream")
+        errors += 1
+labels = sum(counts.get((layer, datatype), (0, 0))[1] for layer in range(67, 73) for datatype in (5, 16, 20))
+print(f"labels {labels}")
+if labels == 0:
+    print("stream.py: no pin labels in the stream")
+    errors += 1
+
+if errors:
+    sys.exit(1)
+stream.write(environment["STREAM_OUT"])
+print(f"stream.py: wrote {environment['STREAM_OUT']}")

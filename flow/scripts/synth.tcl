@@ -1,0 +1,64 @@
+# ============================================================================
+# synth.tcl  Yosys synthesis to sky130_fd_sc_hd cells
+# ============================================================================
+
+yosys -import
+
+set top       $::env(DESIGN_TOP)
+set liberty   $::env(TT_LIB)
+set netlist   $::env(STAGE_OUT)
+set reports   $::env(REPORT_DIR)
+set period_ps [expr {int($::env(CLOCK_PERIOD_NS) * 1000)}]
+
+# Delay cells are kept for hold repair, never for logic
+set dont_use {}
+foreach cell [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*] {
+  lappend dont_use -dont_use $cell
+}
+
+# Read
+read_liberty -lib $liberty
+read_slang --top $top {*}$::env(RTL_FILES)
+hierarchy -check -top $top
+
+# Generic synthesis
+# The stock adder map gives ripple chains, which are slow at the slow corner,
+# so arithmetic is left to ABC with a delay target instead.
+synth -top $top -flatten -noabc
+chformal -remove
+delete {t:$print}
+
+# Stable register names
+# Each flop takes the name of the single-bit wire that it drives, so the
+# netlist keeps the RTL's register names for equivalence and scan reports.
+splitnets
+yosys rename -wire {t:$_DFF*} {t:$_SDFF*} {t:$_DFFE*} {t:$_SDFFE*} {t:$_SDFFCE*} {t:$_DFFSR*} {t:$_ALDFF*}
+opt -purge
+
+# Flops
+dfflibmap -liberty $liberty {*}$dont_use
+opt
+setundef -zero
+
+# Logic
+set abc_constraints $::env(BUILD_DIR)/abc.constr
+set handle [open $abc_constraints w]
+puts $handle "set_driving_cell $::env(ABC_DRIVER_CELL)"
+puts $handle "set_load $::env(ABC_LOAD_FF)"
+close $handle
+abc -script $::env(FLOW_DIR)/scripts/abc_delay.script -liberty $liberty {*}$dont_use \
+  -constr $abc_constraints -D $period_ps
+
+splitnets
+opt_clean -purge
+
+# Constants
+hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+insbuf -buf sky130_fd_sc_hd__buf_4 A X
+
+# Reports
+tee -o $reports/synth_check.rpt check
+tee -o $reports/synth_stat.rpt stat -liberty $liberty
+check -assert -mapped
+
+write_verilog -noattr -noexpr -nohex -nodec $netlist

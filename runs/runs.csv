@@ -1,0 +1,9 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit,date
+pair_engine_place_1,pair_engine,4_place,0.057,0.000,-0.073,,,311471,,2026-12-24
+pair_engine_place_2,pair_engine,4_place,-0.146,-0.437,-0.415,,,285250,,2026-12-24
+pair_engine_place_3,pair_engine,4_place,1.621,0.000,-0.387,,,321179,,2026-12-24
+associator_place_1,associator,4_place_grt,-0.259,-0.912,0.090,0,,4244387,,2026-12-24
+associator_place_2,associator,4_place_grt,0.242,0.000,0.089,0,,4238690,,2026-12-24
+pair_engine_place_4,pair_engine,4_place,2.354,0.000,-0.347,,,293527,,2026-12-24
+pair_engine_place_5,pair_engine,4_place,3.297,0.000,-0.307,,,177760,,2026-12-24
+associator_place_3,associator,4_place_grt,0.782,0.000,0.088,0,,4811801,,2026-12-24
