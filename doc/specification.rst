@@ -560,3 +560,115 @@ Each engine has five chains on ``scan_in[4:0]`` and ``scan_out[4:0]``. The
 top brings engine ``g``'s chain ``c`` to ``scan_in[5g+c]`` and
 ``scan_out[5g+c]``, and its own core chains to bits 20 to 25 and its ring
 chain to bit 26.
+
+11. Partition budgets
+=====================
+
+Every input of ``pair_engine`` lands on an engine register and every
+output leaves one. The longest path across the top is the read crossing: a
+bank's read register stands beside its ``dout1`` pins in the west leg, and
+its 32 bits and the layer-window header run up to about 3 mm through the
+bend to the engine's north edge in one cycle. The engine's own side of a
+port is short, a port buffer and a wire from the north edge to a register,
+so the top gets 60% of the period at every data port. The budgets are
+given in the table below, as delays outside the engine counted from the
+mean clock arrival at its registers.
+
+================================ ========= ========= =====================
+Ports                            Input     Output    Mode
+================================ ========= ========= =====================
+load_*, cut_*, point_credit      7.5 ns              func (60% of 12.5)
+core_rst_n                       7.5 ns              func
+load_credit, point_*, page_error           7.5 ns    func
+scan_en, scan_in                 25 ns               shift (50% of 50)
+scan_out                                   25 ns     shift
+================================ ========= ========= =====================
+
+The engine keeps 12.5 - 7.5 - 0.3 = 4.7 ns for its side of each port. The
+minimum delays are zero on both sides. All four engines stand in the same
+orientation with their pins on the north edge, so the four contexts differ
+only in the length of the wires at the top, and the same budget holds in
+each.
+
+12. Floorplan
+=============
+
+12.1 Outline
+------------
+
+The top is an L, a square of two quadrants a side with its northeast
+quadrant removed for the link serializer. The outline is sized for 44%
+utilization of the L by cells, taps, banks and engine outlines. With ``A``
+the synthesis area of the top's cells, the eight banks and the four engine
+outlines, and taps taking a share ``t = 0.46 / 28`` of the rows, the L and
+the quadrant ``Q`` are
+
+   L = A (1 - t) / (0.44 - t),  Q = sqrt(L / 3),
+
+with ``Q`` rounded up to 4 um. The engine is a rectangle of 826 sites
+(379.96 um) of core plus 4.6 um margins, 389.16 um wide, so four engines
+and three channels of under 40 um fit the east leg. Its height follows
+from its synthesis area at 50% utilization.
+
+12.2 Placement
+--------------
+
+The west leg holds the banks in four group rows, group 0 in the south. In
+each row the phi bank stands in R0 on the west and the z bank mirrored
+(MY) on the east. Both write data buses then face south towards the group's
+window builders, all read-port controls face the gap between the banks,
+where the dispatcher's address registers sit, and both read data buses face
+north towards the read registers. The 32 read registers of each bank are
+fixed within 17 um of its ``dout1`` pins, because the read data arrives
+after the falling edge and leaves the register only half a cycle. Banks
+stand at least 60 um apart, with 10 um halos, and their top edges sit about
+0.8 um above a multiple of 6.9 um, where the router reaches every pin on
+the top face.
+
+The four engines stand in one row against the south edge of the east leg,
+in R0, with their pins on the north edge and channels of just under 40 um.
+The band between them and the notch carries the load buses from the bend,
+the point buses to the merger at the inner corner and the cut fan-out.
+Groups are assigned to engine positions so that the longest read run, from
+a bank's read registers to its engine's pins, is the shortest.
+
+12.3 Pins
+---------
+
+The pin sides are given in the table below.
+
+==================== ============== =========================================
+Edge                 Layer          Pins
+==================== ============== =========================================
+West                 met3           hit_data, hit_valid, hit_ready of each
+                                    stream, beside its bank row
+Notch, horizontal    met2           point_data[0] to [47], point_valid,
+                                    point_ready, from the inner corner east
+Notch, vertical      met3           core_clk, core_rst_n, ring_clk,
+                                    ring_rst_n, ring_in_*, ring_out_*, from
+                                    the inner corner north
+South                met2           scan_en, test_mode, scan_in, scan_out
+==================== ============== =========================================
+
+13. Power grid
+==============
+
+The top's grid has met1 rails, met4 straps in the standard-cell areas and
+met5 straps over the whole L, which are its supply pins and feed points.
+The banks' met4 rings are reached from met5. Each engine has met1 rails and
+met4 straps, which are its supply pins, and the top's met5 straps cross
+them at the same height in all four positions. The top routes on met1 to
+met5 and the engine on met1 to met4. The static drop limit of 3% per rail
+is shared as 2% at the top and 1% in the engine, since their drops add,
+with 6 mW for each bank.
+
+14. Clock tree
+==============
+
+``core_clk`` enters at the inner corner of the L, near its centroid. Its
+tree has one branch into the west leg (window builders, dispatchers, read
+registers and the 16 bank clock pins) and one along the engine row (engine
+clock pins and the band's registers). The engine's clock pin is reached
+earlier by the engine's own insertion delay, so that engine and top
+registers see the same arrival. ``ring_clk`` has a small tree of its own
+near the notch.
