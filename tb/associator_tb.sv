@@ -17,6 +17,8 @@ module associator_tb;
   localparam longint SETTLE_NS      = 1500;
   localparam int     ERROR_LIMIT    = 20;
   localparam int     QUIET_CYCLES   = 160;
+  localparam int     READY_EDGE     = 3;
+  localparam int     LATENCY_LIMIT  = 36;
 
   string  test_name;
   int     seed;
@@ -371,6 +373,7 @@ module associator_tb;
   bit          stream_valid [STREAMS];
   logic [31:0] stream_word [STREAMS];
   int          gap_percent = 0;
+  int          lag_percent [STREAMS];
   int          ready_percent = 100;
   bit          point_ready_next = 1;
   longint      accepted_windows [STREAMS];
@@ -385,6 +388,9 @@ module associator_tb;
   bit          core_armed = 0;
   bit          core_was_high = 0;
   logic [2:0]  core_low_history = '0;
+  int          release_edges = 0;
+  bit          rise_watch = 0;
+  longint      rise_cycle [STREAMS];
   bit          point_held = 0;
   logic [47:0] point_held_data;
 
@@ -499,6 +505,25 @@ module associator_tb;
       if (point_valid !== 1'b0) fail("point_valid high during core reset");
     end
 
+    // Ready after a core reset: the two synchronizer stages, then the ready register, or the ready register
+    // alone when test_mode bypasses the synchronizers. What is seen here was set at the previous edge.
+    release_edges = core_rst_n ? release_edges + 1 : 0;
+    if (release_edges >= 1 && release_edges <= READY_EDGE + 1) begin
+      int ready_edge;
+      ready_edge = test_mode ? 1 : READY_EDGE;
+      if (release_edges <= ready_edge && hit_ready !== 8'd0)
+        fail($sformatf("hit_ready %02h after rising edge %0d of the core reset release, expected low until edge %0d",
+                       hit_ready, release_edges - 1, ready_edge));
+      if (release_edges == ready_edge + 1 && hit_ready !== 8'hFF)
+        fail($sformatf("hit_ready %02h after rising edge %0d of the core reset release, expected all high",
+                       hit_ready, ready_edge));
+    end
+
+    // First ready rise of each stream while watched
+    if (rise_watch)
+      for (int k = 0; k < STREAMS; k++)
+        if (hit_ready[k] === 1'b1 && rise_cycle[k] == 0) rise_cycle[k] = cycle;
+
     // Point output
     if (core_armed && core_rst_n && point_held && (point_valid !== 1'b1 || point_data !== point_held_data))
       fail($sformatf("point %012h withdrawn or changed before it was accepted", point_held_data));
@@ -538,7 +563,7 @@ module associator_tb;
     // Next words
     for (int k = 0; k < STREAMS; k++)
       if (!stream_valid[k] && send_queue[k].size() > 0)
-        if (gap_percent == 0 || !chance(gap_percent)) begin
+        if ((gap_percent == 0 || !chance(gap_percent)) && (lag_percent[k] == 0 || !chance(lag_percent[k]))) begin
           stream_word[k] = send_queue[k].pop_front();
           stream_valid[k] = 1;
         end
@@ -808,6 +833,16 @@ module associator_tb;
     return plan;
   endfunction
 
+  // Fewer than four hits in each view, so that the window ends with its marker
+  function automatic window_plan short_plan();
+    window_plan plan;
+    int list;
+    plan = new();
+    list = random_range(0, LISTS - 1);
+    plan_points(plan, list / 4, list % 4, random_range(1, 3), random_range(1, 3), 1);
+    return plan;
+  endfunction
+
   function automatic void send_view(input int stream, input window_plan plan, input logic [7:0] tag);
     logic [31:0] words [$];
     plan.serialize(stream % 2, tag, words);
@@ -968,6 +1003,40 @@ module associator_tb;
     drain_and_check($sformatf("latency, group %0d", group));
   endtask
 
+  // The first layer window of a longer window is timed from its own last hit, so it must leave without
+  // waiting for the later lists or for the end of the window.
+  task automatic measure_first_layer(input int group, input window_plan plan, input int points, input string what);
+    longint first_seen;
+    longint layer_last_hit;
+    longint latency;
+    int first_list;
+    first_list = 0;
+    while (first_list < LISTS && (plan.hits[0][first_list].size() == 0 || plan.hits[1][first_list].size() == 0))
+      first_list++;
+    for (int view = 0; view < 2; view++) begin
+      int words;
+      words = 0;
+      for (int list = 0; list <= first_list; list++) words += plan.hits[view][list].size();
+      mark_word[2 * group + view] = words_accepted[2 * group + view] + words;
+    end
+
+    first_seen = received[group].size();
+    send_window(group, plan);
+    for (int n = 0; n < 400 && received[group].size() < first_seen + points; n++) @(posedge core_clk);
+    if (received[group].size() < first_seen + points) begin
+      fail($sformatf("latency, %s: the first layer window gave %0d of %0d points", what,
+                     received[group].size() - first_seen, points));
+    end else begin
+      layer_last_hit = mark_cycle[2 * group] > mark_cycle[2 * group + 1] ? mark_cycle[2 * group] : mark_cycle[2 * group + 1];
+      latency = received_cycle[group][first_seen + points - 1] - layer_last_hit;
+      $display("first layer window of the %s: %0d cycles", what, latency);
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("latency, %s: the first layer window took %0d cycles, more than %0d", what, latency,
+                       LATENCY_LIMIT));
+    end
+    drain_and_check($sformatf("latency, %s", what));
+  endtask
+
   task automatic test_latency();
     window_plan plan;
     longint latency;
@@ -988,36 +1057,22 @@ module associator_tb;
       if (latency > worst) worst = latency;
     end
     $display("FIGURE idle_latency_cycles %0d", worst);
-    if (worst > 36) fail($sformatf("idle latency %0d cycles exceeds 36", worst));
+    if (worst > LATENCY_LIMIT) fail($sformatf("idle latency %0d cycles exceeds %0d", worst, LATENCY_LIMIT));
 
     plan = new();
     for (int layer = 0; layer < LAYERS; layer++) plan_diagonal(plan, 2, layer, 1);
     measure_latency(0, plan, LAYERS, latency);
     $display("FIGURE track_latency_cycles %0d", latency);
 
-    // Two full layers in one window
-    // The first layer window is timed from its own last hit, so it must
-    // leave without waiting for the second layer or the window's end.
-    begin
-      longint first_seen;
-      longint layer_last_hit;
-      plan = new();
-      plan_points(plan, 1, 0, HITS_PER_VIEW, HITS_PER_VIEW, HITS_PER_VIEW);
-      plan_points(plan, 1, 1, HITS_PER_VIEW, HITS_PER_VIEW, HITS_PER_VIEW);
-      for (int k = 2; k < 4; k++) mark_word[k] = words_accepted[k] + HITS_PER_VIEW;
-      first_seen = received[1].size();
-      send_window(1, plan);
-      for (int n = 0; n < 400 && received[1].size() < first_seen + HITS_PER_VIEW; n++) @(posedge core_clk);
-      if (received[1].size() < first_seen + HITS_PER_VIEW) begin
-        fail("latency: the first layer window of a two-layer window gave too few points");
-      end else begin
-        layer_last_hit = mark_cycle[2] > mark_cycle[3] ? mark_cycle[2] : mark_cycle[3];
-        latency = received_cycle[1][first_seen + HITS_PER_VIEW - 1] - layer_last_hit;
-        $display("first layer window of a two-layer window: %0d cycles", latency);
-        if (latency > 36) fail($sformatf("first layer window of a two-layer window took %0d cycles", latency));
-      end
-      drain_and_check("latency, two-layer window");
-    end
+    // Two full layers in one window, then full windows through every slot of every stream
+    plan = new();
+    plan_points(plan, 1, 0, HITS_PER_VIEW, HITS_PER_VIEW, HITS_PER_VIEW);
+    plan_points(plan, 1, 1, HITS_PER_VIEW, HITS_PER_VIEW, HITS_PER_VIEW);
+    measure_first_layer(1, plan, HITS_PER_VIEW, "two-layer window");
+    for (int window = 0; window < SLOTS; window++)
+      for (int g = 0; g < GROUPS; g++)
+        measure_first_layer(g, full_plan(HITS_PER_VIEW), HITS_PER_VIEW,
+                            $sformatf("full window %0d on group %0d", window, g));
   endtask
 
   // Full layer windows back to back on engine 0, one every HITS_PER_VIEW cycles
@@ -1340,6 +1395,25 @@ module associator_tb;
       for (int g = 0; g < GROUPS; g++) send_window(g, random_plan(60));
     drain_and_check("backpressure");
     check_status("backpressure");
+
+    // One view of each group several windows ahead of the other, so that the lagging view reopens its
+    // slots while its partner's window of the same tag has long ended. High tags make a partial tag read
+    // as the newer one, and short windows take their tag from the marker.
+    ready_percent = 100;
+    gap_percent = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        lag_percent[2 * g + (round + g) % 2] = 80;
+        next_tag[g] = 8'(round == 0 ? 'hC4 : 'hF4) + 8'(g);
+      end
+      for (int window = 0; window < 16; window++)
+        for (int g = 0; g < GROUPS; g++) send_window(g, window % 4 == 3 ? short_plan() : paired_plan());
+      drain_and_check($sformatf("skewed views, round %0d", round));
+      for (int k = 0; k < STREAMS; k++) lag_percent[k] = 0;
+    end
+    for (int g = 0; g < GROUPS; g++)
+      expect_model(mismatch_model[g] == 0, "skewed views discard no window");
+    check_status("skewed views");
   endtask
 
   task automatic test_ghosts();
@@ -1352,6 +1426,103 @@ module associator_tb;
         send_window(g, plan);
       end
     drain_and_check("ghosts");
+    test_quality_sweep();
+  endtask
+
+  // ==========================================================================
+  // Quality sweep
+  // ==========================================================================
+
+  // Time and half-amplitude differences of the sweep. Together they set and clear every bit of dt, of
+  // floor(da/2) and of the penalty, and the last two give a penalty of exactly 255 and one above it.
+  localparam int SWEEP_VECTORS = 13;
+  localparam int SWEEP_TIME [SWEEP_VECTORS] = '{0, 63, 0, 21, 42, 16, 28, 47, 11, 53, 49, 50, 63};
+  localparam int SWEEP_HALF [SWEEP_VECTORS] = '{0, 0, 127, 42, 21, 64, 85, 48, 117, 33, 58, 55, 59};
+
+  // Even layers take any dt with da up to 127, odd layers any da with dt up to 31
+  localparam logic [31:0] SWEEP_CUT [2] = '{32'h0000_7F3F, 32'h0000_FF1F};
+  localparam int          SWEEP_TIME_LIMIT = 28;
+  localparam int          SWEEP_AMPLITUDE_LIMIT = 120;
+
+  typedef struct {
+    int phi_index;
+    int z_index;
+    int time_difference;
+    int half_difference;
+  } sweep_item_t;
+
+  // One pair at the given position of the engine is the only candidate of its row and column. The other
+  // hits sit beyond the cut that the layer leaves narrow, so they pair only among themselves.
+  function automatic void plan_sweep_list(input window_plan plan, input int list, input sweep_item_t item);
+    int phi_count;
+    int z_count;
+    int amplitude_difference;
+    int low_time;
+    int low_amplitude;
+    bit phi_above;
+    bit wide_time;
+    wide_time = list % 2 == 0;
+    phi_count = random_range(item.phi_index + 1, HITS_PER_VIEW);
+    z_count = random_range(item.z_index + 1, HITS_PER_VIEW);
+    amplitude_difference = 2 * item.half_difference + random_range(0, 1);
+    if (amplitude_difference > 254) amplitude_difference = 254;
+    phi_above = chance(50);
+    if (wide_time) begin
+      low_time = random_range(0, 63 - item.time_difference);
+      low_amplitude = random_range(1, SWEEP_AMPLITUDE_LIMIT - amplitude_difference);
+    end else begin
+      low_time = random_range(0, SWEEP_TIME_LIMIT - item.time_difference);
+      low_amplitude = random_range(1, 255 - amplitude_difference);
+    end
+
+    for (int view = 0; view < 2; view++) begin
+      int count;
+      int index;
+      bit above;
+      count = view == 0 ? phi_count : z_count;
+      index = view == 0 ? item.phi_index : item.z_index;
+      above = view == 0 ? phi_above : !phi_above;
+      for (int n = 0; n < count; n++)
+        if (n == index)
+          add_hit(plan, view, list / 4, list % 4, low_time + (above ? item.time_difference : 0),
+                  low_amplitude + (above ? amplitude_difference : 0));
+        else if (wide_time)
+          add_hit(plan, view, list / 4, list % 4, random_range(0, 63), random_range(248, 255));
+        else
+          add_hit(plan, view, list / 4, list % 4, random_range(60, 63), random_range(1, 255));
+    end
+  endfunction
+
+  // Every vector at every pair position of every engine, with the quality of each point compared
+  task automatic test_quality_sweep();
+    sweep_item_t items [GROUPS][2][$];
+    logic [31:0] cut;
+
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      cut = SWEEP_CUT[layer % 2];
+      cut[23:16] = 8'(random32());
+      ring_write(layer, cut);
+    end
+    wait_ns(SETTLE_NS);
+
+    for (int g = 0; g < GROUPS; g++)
+      for (int i = 0; i < HITS_PER_VIEW; i++)
+        for (int j = 0; j < HITS_PER_VIEW; j++)
+          for (int v = 0; v < SWEEP_VECTORS; v++) begin
+            sweep_item_t item;
+            item = '{phi_index: i, z_index: j, time_difference: SWEEP_TIME[v], half_difference: SWEEP_HALF[v]};
+            items[g][SWEEP_TIME[v] > SWEEP_TIME_LIMIT ? 0 : 1].push_back(item);
+          end
+
+    for (int g = 0; g < GROUPS; g++)
+      while (items[g][0].size() > 0 || items[g][1].size() > 0) begin
+        window_plan plan;
+        plan = new();
+        for (int list = 0; list < LISTS; list++)
+          if (items[g][list % 2].size() > 0) plan_sweep_list(plan, list, items[g][list % 2].pop_front());
+        send_window(g, plan);
+      end
+    drain_and_check("quality sweep");
   endtask
 
   // Register access, foreign frames, framing errors, dispatch enable and cut changes in traffic
@@ -1402,22 +1573,34 @@ module associator_tb;
     check_cuts("after framing errors");
     ring_expect('h1C, 32'(framing_model), "framing errors");
 
-    // Dispatch disabled: no points, and each stream stops with its slots full
-    ring_write(4, 0);
-    wait_ns(SETTLE_NS);
-    @(negedge core_clk);
-    foreach (windows_before[k]) windows_before[k] = accepted_windows[k];
-    for (int window = 0; window < SLOTS + 2; window++)
-      for (int g = 0; g < GROUPS; g++) send_window(g, paired_plan());
-    wait_core(1500);
-    for (int g = 0; g < GROUPS; g++)
-      if (received[g].size() > 0) fail($sformatf("dispatch disabled: group %0d gave %0d points", g, received[g].size()));
-    for (int k = 0; k < STREAMS; k++)
-      if (accepted_windows[k] - windows_before[k] != SLOTS || hit_ready[k] !== 1'b0 || send_queue[k].size() == 0)
-        fail($sformatf("dispatch disabled: stream %0d took %0d windows, ready %0b", k,
-                       accepted_windows[k] - windows_before[k], hit_ready[k]));
-    ring_write(4, 1);
-    drain_and_check("dispatch enabled again");
+    // Dispatch disabled: no points, and each stream stops with its slots full. Once dispatch resumes, both
+    // streams of a group wait on the slots of one pair, which are freed together, so their ready must rise
+    // in one cycle. One window more than the slots moves the stall to the next slot in each round.
+    for (int round = 0; round < SLOTS; round++) begin
+      ring_write(4, 0);
+      wait_ns(SETTLE_NS);
+      @(negedge core_clk);
+      foreach (windows_before[k]) windows_before[k] = accepted_windows[k];
+      for (int window = 0; window < SLOTS + 1; window++)
+        for (int g = 0; g < GROUPS; g++) send_window(g, paired_plan());
+      wait_core(1500);
+      for (int g = 0; g < GROUPS; g++)
+        if (received[g].size() > 0) fail($sformatf("dispatch disabled: group %0d gave %0d points", g, received[g].size()));
+      for (int k = 0; k < STREAMS; k++)
+        if (accepted_windows[k] - windows_before[k] != SLOTS || hit_ready[k] !== 1'b0 || send_queue[k].size() == 0)
+          fail($sformatf("dispatch disabled: stream %0d took %0d windows, ready %0b", k,
+                         accepted_windows[k] - windows_before[k], hit_ready[k]));
+
+      foreach (rise_cycle[k]) rise_cycle[k] = 0;
+      rise_watch = 1;
+      ring_write(4, 1);
+      drain_and_check($sformatf("dispatch enabled again, round %0d", round));
+      rise_watch = 0;
+      for (int g = 0; g < GROUPS; g++)
+        if (rise_cycle[2 * g] == 0 || rise_cycle[2 * g] != rise_cycle[2 * g + 1])
+          fail($sformatf("dispatch enabled again, round %0d: group %0d ready rose at cycle %0d on phi and %0d on z",
+                         round, g, rise_cycle[2 * g], rise_cycle[2 * g + 1]));
+    end
 
     // Cut changes in traffic
     for (int window = 0; window < 8; window++)
@@ -1536,6 +1719,8 @@ module associator_tb;
       mark_word[k] = 0;
       mark_cycle[k] = 0;
       stall_cycles[k] = 0;
+      lag_percent[k] = 0;
+      rise_cycle[k] = 0;
     end
     for (int g = 0; g < GROUPS; g++) begin
       next_tag[g] = 8'(random32());
