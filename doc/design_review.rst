@@ -22,77 +22,76 @@ floorplan rule) and R9 (a choice of RTL structure).
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
 | Case | Failing case                   | Severity | Fix                              | Covered by                     |
 +======+================================+==========+==================================+================================+
-| R1   | Latency was bound to a whole   | serious  | The 36-cycle limit binds the     | Bench run for the worst        |
-|      | window while its budget        |          | layer window. Waiting behind     | latency of a full 8 x 8 layer  |
-|      | covered one layer window. Two  |          | earlier layer windows on the     | window with eight points,      |
-|      | full 8 x 8 layer windows of    |          | same engine or at the merger is  | engine and output idle         |
-|      | one group ended at 39 cycles,  |          | contention (section 6.2). Engine | (idle_latency_cycles). Bench   |
-|      | a track through four layers at |          | stages follow the content of the | run for a window with one hit  |
-|      | 41 and a full group at 151.    |          | layer window (section 4.5).      | per view in each layer of one  |
-|      |                                |          |                                  | sector (track_latency_cycles). |
+| R1   | Latency was bound to a whole   | serious  | The 36-cycle limit binds the     | Bench run test=latency: a full |
+|      | window while its budget        |          | layer window. Waiting behind     | N x N layer window with N      |
+|      | covered one layer window. Two  |          | earlier layer windows on the     | points, engine and output idle |
+|      | full 8 x 8 layer windows of    |          | same engine or at the merger is  | (idle_latency_cycles, 27), and |
+|      | one group ended at 39 cycles,  |          | contention (section 6.2). Engine | a window with one hit per view |
+|      | a track through four layers at |          | stages follow the content of the | in each layer of one sector    |
+|      | 41 and a full group at 151.    |          | layer window (section 4.5).      | (track_latency_cycles, 24).    |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| R2   | Phi and z windows were paired  | serious  | Windows are paired by tag. On a  | Bench run with a core reset    |
-|      | by count. After a core reset   |          | mismatch the older window is     | while the streams are one      |
-|      | that caught the streams one    |          | discarded, its slot freed and    | window apart. Bench run with   |
-|      | window apart, or after one     |          | the mismatch counted (section    | one window end missing on one  |
-|      | lost window end, every slot    |          | 3.1). The tag is carried in the  | stream. Both must realign      |
-|      | paired hits of different       |          | tag pairs of the first four      | within one window and count    |
-|      | crossings.                     |          | hits, or in the marker of a      | the mismatch.                  |
+| R2   | Phi and z windows were paired  | serious  | Windows are paired by tag. On a  | Bench runs test=core_reset (a  |
+|      | by count. After a core reset   |          | mismatch the older window is     | core reset while the streams   |
+|      | that caught the streams one    |          | discarded, its slot freed and    | are one window apart) and      |
+|      | window apart, or after one     |          | the mismatch counted (section    | test=errors (one window end    |
+|      | lost window end, every slot    |          | 3.1). The tag is carried in the  | lost on one stream). Both must |
+|      | paired hits of different       |          | tag pairs of the first four      | realign within one window and  |
+|      | crossings.                     |          | hits, or in the marker of a      | count the mismatch.            |
 |      |                                |          | shorter window (section 2.3).    |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| R3   | The cut copy was started from  | serious  | The core starts a request and    | Bench runs with a core reset   |
-|      | the ring side. After a core    |          | acknowledge exchange itself and  | alone at each phase of the     |
-|      | reset alone it could fail to   |          | starts the next as soon as one   | exchange, with both resets     |
-|      | arrive, so dispatch stalled    |          | ends. Dispatch waits for the     | together, and from a random    |
-|      | and every slot filled.         |          | first copy after a core reset    | start state.                   |
-|      |                                |          | (sections 3.2 and 8.1).          |                                |
+| R3   | The cut copy was started from  | serious  | The core starts a request and    | Bench runs test=core_reset (a  |
+|      | the ring side. After a core    |          | acknowledge exchange itself and  | core reset alone at each phase |
+|      | reset alone it could fail to   |          | starts the next as soon as one   | of the exchange) and           |
+|      | arrive, so dispatch stalled    |          | ends. Dispatch waits for the     | test=both_resets (both resets  |
+|      | and every slot filled.         |          | first copy after a core reset    | together at their minimum      |
+|      |                                |          | (sections 3.2 and 8.1).          | length, from random traffic).  |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| R4   | A ring reset while the core    | serious  | Every exchange carries all cuts  | Bench run with a ring reset in |
-|      | sampled the 88 cut bits left a |          | from a ring-domain holding       | each cycle of an exchange,     |
-|      | mix of old values and defaults |          | register that is loaded in one   | followed by a read-back of the |
-|      | in the core, while the ring    |          | ring cycle of the exchange       | cuts and a check of the cuts   |
+| R4   | A ring reset while the core    | serious  | Every exchange carries all cuts  | Bench run test=ring_reset: a   |
+|      | sampled the 88 cut bits left a |          | from a ring-domain holding       | ring reset in each cycle of an |
+|      | mix of old values and defaults |          | register that is loaded in one   | exchange, a read-back of the   |
+|      | in the core, while the ring    |          | ring cycle of the exchange       | cuts, and a check of the cuts  |
 |      | read back the defaults.        |          | (section 8.1). The reset         | applied to the next layer      |
 |      |                                |          | behaviour was revised again      | windows.                       |
 |      |                                |          | under S2.                        |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| R5   | N above 8 does not fit. Four   | serious  | N is limited to 6 to 8 and       | Script that elaborates the     |
-|      | slots of 16 lists need 576     |          | elaboration fails for any other  | design at N = 6, 7 and 8,      |
-|      | words at N = 9 and 640 at      |          | value (section 1).               | which must pass, and at N = 9, |
-|      | N = 10 in a 512-word bank, the |          |                                  | which must fail.               |
-|      | hit index has 3 bits, latency  |          |                                  |                                |
-|      | reaches 37 cycles at N = 10    |          |                                  |                                |
+| R5   | N above 8 does not fit. Four   | serious  | N is limited to 6 to 8 and       | tests/check_sizes.sh           |
+|      | slots of 16 lists need 576     |          | elaboration fails for any other  | elaborates the design at       |
+|      | words at N = 9 and 640 at      |          | value (section 1).               | N = 6, 7 and 8, which must     |
+|      | N = 10 in a 512-word bank, the |          |                                  | pass, and at N = 5 and 9,      |
+|      | hit index has 3 bits, latency  |          |                                  | which must fail with the size  |
+|      | reaches 37 cycles at N = 10    |          |                                  | error.                         |
 |      | and the engine period exceeds  |          |                                  |                                |
 |      | 8 cycles.                      |          |                                  |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| R6   | Latency was counted from the   | minor    | Latency is counted from the      | The latency bench runs of R1,  |
-|      | marker after the window rather |          | acceptance of the last hit of    | which measure from the last    |
-|      | than from its last hit, which  |          | the layer window (section 6.2).  | hit.                           |
+| R6   | Latency was counted from the   | minor    | Latency is counted from the      | Bench run test=latency, which  |
+|      | marker after the window rather |          | acceptance of the last hit of    | measures from the last hit     |
+|      | than from its last hit, which  |          | the layer window (section 6.2).  | accepted.                      |
 |      | left out at least one cycle.   |          | No marker cycle remains, because |                                |
 |      |                                |          | the last hit of a window of four |                                |
 |      |                                |          | hits or more carries window_end  |                                |
 |      |                                |          | (section 2.3).                   |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| R7   | Back-to-back full layer        | minor    | The points of each round are     | Bench run with back-to-back    |
-|      | windows on one engine needed   |          | inserted into the sorted list    | full layer windows on one      |
-|      | 17 cycles (8 + 1 + 8) from     |          | during resolution, and a buffer  | engine, checking one layer     |
-|      | resolution to emission, so the |          | separates resolution from        | window every 8 cycles.         |
+| R7   | Back-to-back full layer        | minor    | The points of each round are     | Bench run test=back_to_back:   |
+|      | windows on one engine needed   |          | inserted into the sorted list    | full layer windows back to     |
+|      | 17 cycles (8 + 1 + 8) from     |          | during resolution, and a buffer  | back on one engine, one every  |
+|      | resolution to emission, so the |          | separates resolution from        | N cycles.                      |
 |      | engine period became 9 cycles. |          | emission (section 4.5).          |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| R8   | The SRAM pin sides were        | minor    | The z bank of each pair is       | Floorplan check of macro       |
-|      | misstated. Port 0 controls are |          | mirrored (MY), so the read-port  | orientation in CI, and the     |
-|      | on the west edge of the macro, |          | controls of both banks face the  | congestion map at global route |
-|      | port 1 controls on the east    |          | gap. Each clk0 is fed from the   | of the top.                    |
-|      | edge and addr1[8:7] on the     |          | write-side clock branch.         |                                |
-|      | south edge. With both banks of |          |                                  |                                |
+| R8   | The SRAM pin sides were        | minor    | The z bank of each pair is       | flow/check_floorplan.py in CI  |
+|      | misstated. Port 0 controls are |          | mirrored (MY), so the read-port  | (macro orientation), and the   |
+|      | on the west edge of the macro, |          | controls of both banks face the  | congestion report at global    |
+|      | port 1 controls on the east    |          | gap. Each clk0 is fed from the   | route of the top (run          |
+|      | edge and addr1[8:7] on the     |          | write-side clock branch.         | associator_place_2: no         |
+|      | south edge. With both banks of |          |                                  | overflow).                     |
 |      | a pair in R0, the gap held the |          |                                  |                                |
 |      | control pins of both ports and |          |                                  |                                |
 |      | the read address ran round the |          |                                  |                                |
 |      | end of a macro.                |          |                                  |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
 | R9   | A ghost-resolution round built | risk     | Qualities do not change during   | Placed timing of pair_engine   |
-|      | as a three-level               |          | resolution, so the orderings     | at the slow corner.            |
-|      | compare-and-select tree over   |          | within rows and columns can be   |                                |
-|      | eight 11-bit keys, with        |          | computed once per layer window   |                                |
+|      | as a three-level               |          | resolution, so the orderings     | at the slow corner (run        |
+|      | compare-and-select tree over   |          | within rows and columns can be   | pair_engine_place_5: +3.30     |
+|      | eight 11-bit keys, with        |          | computed once per layer window   | ns).                           |
 |      | mutual-best and mask logic,    |          | and a round reduces to masked    |                                |
 |      | was estimated near 12 ns at    |          | AND terms. The structure is left |                                |
 |      | the slow corner against about  |          | to the RTL.                      |                                |
@@ -108,14 +107,14 @@ specification as it stands, and is listed in the table below.
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
 | Case | Failing case                   | Severity | Fix                              | Covered by                     |
 +======+================================+==========+==================================+================================+
-| S1   | Layer windows waited for the   | serious  | Hits arrive in list order and    | Bench runs with windows of two |
-|      | end of the whole window, so a  |          | the last hit of each list        | full layer windows and with    |
-|      | window of two full layers took |          | carries list_end, so a layer     | full windows, measuring every  |
-|      | 39 cycles and a full window    |          | window is dispatched as soon as  | layer window from its own last |
-|      | 151 against the 36-cycle       |          | both of its lists have ended     | hit.                           |
-|      | limit.                         |          | (sections 2.3 and 3.2).          |                                |
+| S1   | Layer windows waited for the   | serious  | Hits arrive in list order and    | Bench run test=latency: the    |
+|      | end of the whole window, so a  |          | the last hit of each list        | first layer window of a window |
+|      | window of two full layers took |          | carries list_end, so a layer     | of two full layers and of full |
+|      | 39 cycles and a full window    |          | window is dispatched as soon as  | windows through all four       |
+|      | 151 against the 36-cycle       |          | both of its lists have ended     | slots, each timed from its own |
+|      | limit.                         |          | (sections 2.3 and 3.2).          | last hit (23 to 27 cycles).    |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| S2   | A ring reset during an         | serious  | The cut, control and ack         | The ring-reset bench run of    |
+| S2   | A ring reset during an         | serious  | The cut, control and ack         | Bench run test=ring_reset of   |
 |      | exchange could load corrupted  |          | registers are reset              | R4, checking that the core     |
 |      | cuts. The asynchronous reset   |          | synchronously through a two-flop | holds either the whole         |
 |      | changed the cut registers      |          | synchronizer and the holding     | previous copy or the whole     |
@@ -124,11 +123,11 @@ specification as it stands, and is listed in the table below.
 |      | ack looked like an answer to   |          | valid copy (section 8.2).        |                                |
 |      | the core.                      |          |                                  |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| S3   | The marker word took an input  | serious  | The group is given by the        | Sustained bench run with full  |
-|      | cycle. A full window took 129  |          | stream, so the upper sector bits | windows, checking the cycles   |
-|      | cycles (128 hits and a         |          | carry list_end, window_end and   | per layer window               |
-|      | marker), which gave 2.016      |          | the tag in pairs over the first  | (window_cycles) against 2.0.   |
-|      | cycles per layer window        |          | four hits. A marker is sent only | Bench run with windows of zero |
-|      | against the limit of 2.0.      |          | for windows of fewer than four   | to three hits, checking the    |
-|      |                                |          | hits (sections 2.2 and 2.3).     | tags taken from markers.       |
+| S3   | The marker word took an input  | serious  | The group is given by the        | Bench run test=workload with   |
+|      | cycle. A full window took 129  |          | stream, so the upper sector bits | full lists (window_cycles 2.00 |
+|      | cycles (128 hits and a         |          | carry list_end, window_end and   | against 2.0), and runs with    |
+|      | marker), which gave 2.016      |          | the tag in pairs over the first  | windows of zero to three hits  |
+|      | cycles per layer window        |          | four hits. A marker is sent only | whose tags come from markers.  |
+|      | against the limit of 2.0.      |          | for windows of fewer than four   |                                |
+|      |                                |          | hits (sections 2.2 and 2.3).     |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
