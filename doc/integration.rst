@@ -1,0 +1,98 @@
+..
+   ===========================================================================
+   integration.rst  notes for chip integration of the associator
+   ===========================================================================
+
+==========================================
+Strip Hit Associator Integration Notes
+==========================================
+
+1. Block
+========
+
+The associator is delivered as one hard block, ``associator``, in the
+sky130hd kit (``sky130_fd_sc_hd`` cells and eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros). Its outline is an L, a
+square of two quadrants a side with the northeast quadrant left free for
+the link serializer. The block contains four copies of the hardened
+partition ``pair_engine``, which is delivered with its own views because
+the block's netlist refers to it as a macro. The quadrant size is derived
+from the synthesis area (Strip Hit Associator specification, section 12.1)
+and is fixed at RTL freeze.
+
+2. Views
+========
+
+The views of each level are listed in the table below. They are built from
+the repository by make and never edited by hand.
+
+================ =================================== =========================
+View             Top                                 Partition
+================ =================================== =========================
+Layout           GDS from the final database         GDS from its final database
+Abstract         LEF, pins on met2 and met3          LEF, pins met2, supply met4
+Timing           Liberty at ss, tt and ff            Liberty at ss, tt and ff
+Netlist          Verilog of the final database       Verilog of its final database
+Parasitics       SPEF at each corner                 SPEF at each corner
+Constraints      constraints/associator.sdc          constraints/pair_engine.sdc
+================ =================================== =========================
+
+Each Liberty view is written in a session that holds one corner, from the
+SDC without its input driving cell, because the level above times its own
+driver into the view's arcs. Figures that rest on the SRAM's typical-only
+Liberty are estimates, at every corner.
+
+3. Supplies
+===========
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V nominal. Its
+supply pins are the met5 straps, which run over the whole L, and the chip
+grid must feed them from above. The partitions' own nets are ``VPWR`` and
+``VGND``, joined to the top's nets through their met4 straps. The static
+drop inside the block is held to 2% at the top and 1% in the partition
+with 6 mW for each SRAM, so the chip grid must deliver the supply at the
+met5 straps within its own share.
+
+4. Clocks, resets and modes
+===========================
+
+``core_clk`` (80 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each
+other. Both must run while their resets are asserted, for at least four
+cycles of their own clock. The resets are asserted asynchronously and
+released through synchronizers inside the block, so the chip may release
+them at any time. In shift mode ``scan_en`` and ``test_mode`` are high
+and both clocks run at 50 ns. ``test_mode`` also makes the reset ports act
+directly on the registers.
+
+The port budgets are given, relative to each clock at the block's pins, in
+the table below.
+
+====================== ===================== ================================
+Ports                  Clock                 Delay outside the block
+====================== ===================== ================================
+hit_*                  core_clk              5.6 ns in and out
+point_*                core_clk              5.0 ns in and out
+ring_in_*, ring_out_*  ring_clk              25 ns in and out
+scan_in, scan_out      core_clk, ring_clk    50% of the 50 ns shift period
+core_rst_n             asynchronous          none
+ring_rst_n             asynchronous          none
+====================== ===================== ================================
+
+5. Scan
+=======
+
+The block has 27 chains. Chains 0 to 19 are the partitions' own (engine
+``g``'s chain ``c`` on ``scan_in[5g+c]``), chains 20 to 25 the top's
+core-clock chains and chain 26 its ring-clock chain. No chain crosses a
+clock domain or holds more than 1,000 flip-flops. The chain order is
+written by the flow next to each level's database.
+
+6. Late change
+==============
+
+The per-layer time offset between the views is planned as an ECO on the
+partition. Its input, the spare byte of each layer's cut register, already
+reaches every engine on ``cut_spare`` and is registered at the engine's
+port, and the z time passes a registered stage in the loader with ample
+setup slack, so the adder can be placed there with the outline and pins
+unchanged.
