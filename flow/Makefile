@@ -2,9 +2,10 @@
 # Makefile  implementation flow stages of one design
 # ============================================================================
 
-DESIGN        ?= pair_engine
-THREADS       ?= 4
-ROUTE_THREADS ?= 8
+DESIGN           ?= pair_engine
+THREADS          ?= 4
+ROUTE_THREADS    ?= 8
+ROUTE_ITERATIONS ?= 64
 
 FLOW_DIR    := flow
 DESIGN_DIR  := $(FLOW_DIR)/$(DESIGN)
@@ -53,7 +54,8 @@ include $(DESIGN_DIR)/config.mk
 
 DESIGN_CONFIG := $(wildcard $(DESIGN_DIR)/config.mk $(DESIGN_DIR)/config.tcl)
 DESIGN_HOOKS  := $(wildcard $(DESIGN_DIR)/floorplan.py $(DESIGN_DIR)/floorplan.tcl \
-                   $(DESIGN_DIR)/pins.py $(DESIGN_DIR)/pdn.tcl)
+                   $(DESIGN_DIR)/pins.py $(DESIGN_DIR)/pdn.tcl) $(EXTRA_HOOKS)
+MACRO_VIEWS   := $(sort $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) $(MACRO_TT_LIBS))
 LAYER_RC      := $(BUILD_DIR)/layer_rc.tcl
 COMMON_TCL    := $(FLOW_DIR)/scripts/open.tcl $(FLOW_DIR)/scripts/checks.tcl
 TIMING_INPUTS := $(LAYER_RC) $(SDC_FILE) /opt/signoff/sdc.tcl
@@ -61,11 +63,11 @@ TIMING_INPUTS := $(LAYER_RC) $(SDC_FILE) /opt/signoff/sdc.tcl
 export DESIGN DESIGN_TOP DESIGN_DIR BUILD_DIR REPORT_DIR VIEW_DIR FLOW_DIR THREADS
 export TECH_LEF CELL_LEF TT_LIB SLOW_LIB FAST_LIB LAYER_RC SDC_FILE
 export TAP_CELL TIE_CELL ABC_DRIVER_CELL ABC_LOAD_FF DONT_USE_CELLS
-export RTL_FILES CLOCK_PERIOD_NS PYTHON RCX_MAX RCX_NOM RCX_MIN
+export RTL_FILES CLOCK_PERIOD_NS PYTHON RCX_MAX RCX_NOM RCX_MIN ROUTE_ITERATIONS
 
 OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 PYTHON_RUN   := $(OPENROAD) -python -no_splash -exit -threads $(THREADS)
-ROUTE_RUN    := $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS)
+ROUTE_RUN    := THREADS=$(ROUTE_THREADS) $(OPENROAD) -no_init -no_splash -exit -threads $(ROUTE_THREADS)
 STAMP        := $(PYTHON) $(FLOW_DIR)/tools/stamp.py
 CHECK_LOG    := $(PYTHON) $(FLOW_DIR)/tools/check_log.py
 
@@ -74,7 +76,7 @@ ifeq ($(.DEFAULT_GOAL),)
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place cts grt route fill final gds views ci image clean-design
+.PHONY: FORCE synth floorplan pdn place cts grt route fill final gds views ci image route_image clean-design
 
 $(BUILD_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(VIEW_DIR):
 	mkdir -p $@
@@ -92,18 +94,18 @@ $(LAYER_RC): FORCE | $(BUILD_DIR)
 # 1 synthesis
 $(STAMP_DIR)/1_synth: FORCE | $(STAMP_DIR)
 	$(STAMP) $@ $(RTL_FILES) $(DESIGN_CONFIG) $(FLOW_DIR)/scripts/synth.tcl \
-	  $(FLOW_DIR)/scripts/abc_delay.script \
+	  $(FLOW_DIR)/scripts/abc_delay.script $(MACRO_VIEWS) \
 	  --value "RTL_FILES=$(RTL_FILES)" --value "DONT_USE_CELLS=$(DONT_USE_CELLS)"
 
 $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/1_synth | $(LOG_DIR) $(REPORT_DIR)
 	STAGE_OUT=$@ $(YOSYS) -q -l $(LOG_DIR)/1_synth.log -c $(FLOW_DIR)/scripts/synth.tcl
 
-# stage_rule NAME, INPUT, SCRIPT, RUNNER, EXTRA INPUTS, THREADS
+# stage_rule NAME, INPUT, SCRIPT, RUNNER, EXTRA INPUTS, THREADS, SETTINGS
 # One session reads INPUT and writes build/DESIGN/NAME.odb.
 define stage_rule
 $(STAMP_DIR)/$(1): $(2) $(LAYER_RC) FORCE | $(STAMP_DIR)
-	$(STAMP) $$@ $(2) $(DESIGN_CONFIG) $(COMMON_TCL) $(3) $(5) \
-	  --value "THREADS=$(or $(6),$(THREADS))"
+	$(STAMP) $$@ $(2) $(DESIGN_CONFIG) $(COMMON_TCL) $(3) $(5) $(MACRO_VIEWS) \
+	  --value "THREADS=$(or $(6),$(THREADS))" $(foreach setting,$(7),--value "$(setting)")
 
 $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1) | $(LOG_DIR) $(REPORT_DIR)
 	STAGE_IN=$(2) STAGE_OUT=$$@ STAGE=$(1) $(4) $(3) > $(LOG_DIR)/$(1).log 2>&1 \
@@ -118,7 +120,7 @@ $(eval $(call stage_rule,4_2_scan,$(BUILD_DIR)/4_1_global_place.odb,$(FLOW_DIR)/
 $(eval $(call stage_rule,4_place,$(BUILD_DIR)/4_2_scan.odb,$(FLOW_DIR)/scripts/place.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 $(eval $(call stage_rule,5_1_cts,$(BUILD_DIR)/4_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 $(eval $(call stage_rule,5_2_grt,$(BUILD_DIR)/5_1_cts.odb,$(FLOW_DIR)/scripts/grt.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
-$(eval $(call stage_rule,5_3_route,$(BUILD_DIR)/5_2_grt.odb,$(FLOW_DIR)/scripts/route.tcl,$(ROUTE_RUN),$(TIMING_INPUTS),$(ROUTE_THREADS)))
+$(eval $(call stage_rule,5_3_route,$(BUILD_DIR)/5_2_grt.odb,$(FLOW_DIR)/scripts/route.tcl,$(ROUTE_RUN),$(TIMING_INPUTS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 $(eval $(call stage_rule,5_4_fill,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/fill.tcl,$(OPENROAD_RUN),))
 $(eval $(call stage_rule,6_final,$(BUILD_DIR)/5_4_fill.odb,$(FLOW_DIR)/scripts/final.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 
@@ -130,7 +132,25 @@ cts:       $(BUILD_DIR)/5_1_cts.odb
 grt:       $(BUILD_DIR)/5_2_grt.odb
 route:     $(BUILD_DIR)/5_3_route.odb
 fill:      $(BUILD_DIR)/5_4_fill.odb
-final:     $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+final:     $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/6_final_setup.rpt
+
+# Extraction
+# One SPEF a corner with the kit's OpenRCX rules, as sign-off extracts.
+FINAL_SPEFS := $(BUILD_DIR)/6_final.ss.spef $(BUILD_DIR)/6_final.tt.spef $(BUILD_DIR)/6_final.ff.spef
+EXTRACT_RULES_ss := $(RCX_MAX)
+EXTRACT_RULES_tt := $(RCX_NOM)
+EXTRACT_RULES_ff := $(RCX_MIN)
+
+$(BUILD_DIR)/6_final.%.spef: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/scripts/extract.tcl | $(LOG_DIR)
+	STAGE_IN=$< EXTRACT_RULES=$(EXTRACT_RULES_$*) EXTRACT_OUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(LOG_DIR)/6_final_extract_$*.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/6_final_extract_$*.log; exit 1; }
+	$(CHECK_LOG) $(LOG_DIR)/6_final_extract_$*.log
+
+$(REPORT_DIR)/6_final_setup.rpt: $(FINAL_SPEFS) $(FLOW_DIR)/scripts/final_report.tcl | $(LOG_DIR)
+	STAGE_IN=$(BUILD_DIR)/6_final.odb $(OPENROAD_RUN) $(FLOW_DIR)/scripts/final_report.tcl \
+	  > $(LOG_DIR)/6_final_report.log 2>&1 || { tail -n 30 $(LOG_DIR)/6_final_report.log; exit 1; }
+	$(CHECK_LOG) $(LOG_DIR)/6_final_report.log
 
 # Stream
 # The final stage writes the DEF beside its database.
@@ -150,9 +170,12 @@ VIEW_SOURCE  ?= 4_place
 
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib)
 
-$(STAMP_DIR)/views: $(BUILD_DIR)/$(VIEW_SOURCE).odb $(LAYER_RC) FORCE | $(STAMP_DIR)
-	$(STAMP) $@ $(BUILD_DIR)/$(VIEW_SOURCE).odb $(TIMING_INPUTS) $(DESIGN_CONFIG) $(COMMON_TCL) \
-	  $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/tools/lef_antenna.py --value "VIEW_CORNERS=$(VIEW_CORNERS)"
+VIEW_INPUTS := $(BUILD_DIR)/$(VIEW_SOURCE).odb $(if $(filter 6_final,$(VIEW_SOURCE)),$(FINAL_SPEFS))
+
+$(STAMP_DIR)/views: $(VIEW_INPUTS) $(LAYER_RC) FORCE | $(STAMP_DIR)
+	$(STAMP) $@ $(VIEW_INPUTS) $(TIMING_INPUTS) $(DESIGN_CONFIG) $(COMMON_TCL) \
+	  $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/tools/lef_antenna.py --value "VIEW_CORNERS=$(VIEW_CORNERS)" \
+	  --value "VIEW_SOURCE=$(VIEW_SOURCE)"
 
 $(VIEW_DIR)/$(DESIGN).lef $(VIEW_LIBS) &: $(STAMP_DIR)/views | $(VIEW_DIR) $(LOG_DIR)
 	for corner in abstract $(VIEW_CORNERS); do \
@@ -189,6 +212,12 @@ $(BUILD_DIR)/$(IMAGE_STAGE).png: $(BUILD_DIR)/$(IMAGE_STAGE).odb | $(LOG_DIR)
 	  klayout -zz -r $(FLOW_DIR)/scripts/image.py >> $(LOG_DIR)/image.log 2>&1
 
 image: $(BUILD_DIR)/$(IMAGE_STAGE).png
+
+$(BUILD_DIR)/6_final_route.png: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/scripts/route_image.py | $(LOG_DIR)
+	IMAGE_GDS=$< IMAGE_OUT=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  klayout -zz -r $(FLOW_DIR)/scripts/route_image.py > $(LOG_DIR)/route_image.log 2>&1
+
+route_image: $(BUILD_DIR)/6_final_route.png
 
 clean-design:
 	rm -rf $(BUILD_DIR)

@@ -303,25 +303,38 @@ def single_stage(inst):
     return None
 
 
-def follow(net, limit=64):
-    """The scan flop, macro pin or output port that a chain net reaches, through buffers."""
+def reached(net, kinds, limit):
+    frontier = [net] if net is not None else []
+    seen = set()
     for _ in range(limit):
-        if net is None:
+        frontier = [net for net in frontier if net.getId() not in seen]
+        if not frontier:
             return None
-        for iterm in net.getITerms():
-            if iterm.isInputSignal() and iterm.getMTerm().getName() == "SCD":
-                return ("flop", iterm.getInst())
-            if iterm.isInputSignal() and iterm.getInst().getMaster().isBlock():
-                return ("macro", iterm)
-        for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
-                return ("port", bterm)
-        stages = [single_stage(iterm.getInst()) for iterm in net.getITerms() if iterm.isInputSignal()]
-        stages = [stage for stage in stages if stage is not None]
-        if not stages:
-            return None
-        net = stages[0][1].getNet()
+        seen.update(net.getId() for net in frontier)
+        for net in frontier:
+            for iterm in net.getITerms():
+                if "flop" in kinds and iterm.isInputSignal() and iterm.getMTerm().getName() == "SCD":
+                    return ("flop", iterm.getInst())
+        for net in frontier:
+            for bterm in net.getBTerms():
+                if "port" in kinds and bterm.getIoType() == "OUTPUT":
+                    return ("port", bterm)
+        for net in frontier:
+            for iterm in net.getITerms():
+                if "macro" in kinds and iterm.isInputSignal() and iterm.getInst().getMaster().isBlock():
+                    return ("macro", iterm)
+        stages = [single_stage(iterm.getInst()) for net in frontier for iterm in net.getITerms()
+                  if iterm.isInputSignal()]
+        frontier = [stage[1].getNet() for stage in stages if stage is not None and stage[1].getNet() is not None]
     return None
+
+
+def follow(net, limit=64):
+    """The scan flop, output port or macro pin that a chain net reaches, through buffers."""
+    # Repair buffers a chain net that also feeds logic and macros, so every
+    # branch through a buffer or inverter is searched for the next scan
+    # input or port before a macro pin is taken.
+    return reached(net, ("flop", "port"), limit) or reached(net, ("macro",), limit)
 
 
 def clock_root(inst, limit=64):

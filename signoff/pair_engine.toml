@@ -2,8 +2,9 @@
 # pair_engine.toml  sign-off configuration of the partition
 # ============================================================================
 
-include = "signoff/pair_engine.limits.toml"
-design  = "designs/pair_engine.json"
+include  = "signoff/pair_engine.limits.toml"
+design   = "designs/pair_engine.json"
+patience = 2
 
 [files]
 synth = "build/pair_engine/1_synth.v"
@@ -54,3 +55,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the scan chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# Bits [31:28] of a hit word (tag_pair, list_end and window_end) are used by
+# the window builder. The engine takes the tag from load_tag instead.
+
+[[allow]]
+what   = "unread_input"
+names  = ["load_phi[28]", "load_phi[29]", "load_phi[30]", "load_phi[31]",
+          "load_z[28]", "load_z[29]", "load_z[30]", "load_z[31]"]
+reason = "hit word control bits are consumed by the window builder, and the engine takes its tag from load_tag"

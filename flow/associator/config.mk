@@ -22,7 +22,7 @@ SRAM_NAME    := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LEF     := $(BUILD_DIR)/macros/$(SRAM_NAME).lef
 SRAM_LIB     := $(BUILD_DIR)/macros/$(SRAM_NAME).lib
-ENGINE_VIEWS := build/pair_engine/views
+ENGINE_VIEWS ?= build/pair_engine/views
 
 MACRO_LEFS      := $(SRAM_LEF) $(ENGINE_VIEWS)/pair_engine.lef
 MACRO_SLOW_LIBS := $(SRAM_LIB) $(ENGINE_VIEWS)/pair_engine_ss_100C_1v60.lib
@@ -30,6 +30,9 @@ MACRO_FAST_LIBS := $(SRAM_LIB) $(ENGINE_VIEWS)/pair_engine_ff_n40C_1v95.lib
 MACRO_TT_LIBS   := $(SRAM_LIB) $(ENGINE_VIEWS)/pair_engine_tt_025C_1v80.lib
 
 export BLACKBOX_MODULES MACRO_LEFS MACRO_SLOW_LIBS MACRO_FAST_LIBS MACRO_TT_LIBS
+
+# The grid hook sources the read register placement
+EXTRA_HOOKS := $(DESIGN_DIR)/read_registers.tcl
 
 # Run-time SRAM views
 # The kit's Liberty limits the address and mask pins to a 0.04 ns slew, which
@@ -48,3 +51,17 @@ $(SRAM_LEF): $(SRAM_KIT)/lef/$(SRAM_NAME).lef
 	  -e '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 $(STAMP_DIR)/1_synth $(STAMP_DIR)/2_floorplan: $(SRAM_LIB) $(SRAM_LEF)
+
+# ----------------------------------------------------------------------------
+# Global-route estimate
+# ----------------------------------------------------------------------------
+# Routes the placed top globally for congestion and slack with routed
+# parasitics, without writing the database back.
+
+$(REPORT_DIR)/4_place_grt_setup.rpt: $(BUILD_DIR)/4_place.odb $(DESIGN_DIR)/route_estimate.tcl | $(LOG_DIR) $(REPORT_DIR)
+	STAGE_IN=$< $(OPENROAD_RUN) $(DESIGN_DIR)/route_estimate.tcl > $(LOG_DIR)/4_place_grt.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/4_place_grt.log; exit 1; }
+	$(CHECK_LOG) $(LOG_DIR)/4_place_grt.log
+
+.PHONY: estimate
+estimate: $(REPORT_DIR)/4_place_grt_setup.rpt

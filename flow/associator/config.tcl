@@ -19,11 +19,21 @@ set pin_layer         met3
 
 set scan_chains       7
 set scan_max_length   1000
+set scan_pin_edge     south
+
+# The engines' chains pass through on bits 0 to 19
+set scan_domains {
+  core_clk {20 21 22 23 24 25}
+  ring_clk {26}
+}
+set scan_chain_end_avoid {*.stage1$*}
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 set place_density     0.60
+set place_padding     1
+set place_buffer_gain 4.0
 set setup_margin      0.0
 set hold_margin       0.05

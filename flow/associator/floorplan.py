@@ -274,7 +274,4 @@ def place_macros(design, block):
 
 
 def place_pins(design, block, layer_name):
-    # The stage driver calls one hook between the outline and the taps, so the
-    # macros are placed here, ahead of the pins that line up with them.
-    place_macros(design, block)
     pins.place_pins(block)

@@ -8,6 +8,46 @@
 # registers are fixed in the rows on the bank's north face, each above its
 # pin, once the taps stand.
 
+# The register that a read data pin feeds, directly or through its hold mux
+proc read_register {net {depth 0}} {
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set inst [$sink getInst]
+    if {[[$inst getMaster] isSequential]} {
+      return $inst
+    }
+    if {$depth >= 2} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set register [read_register [$output getNet] [expr {$depth + 1}]]
+        if {$register ne ""} {
+          return $register
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# Repair may size a fixed register up in place, and the detailed placer
+# never moves it, so each register is given room for its widest drive.
+proc widest_size {master} {
+  set family [regsub {_[0-9]+$} [$master getName] ""]
+  set width [$master getWidth]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      if {[regexp "^${family}_\[0-9\]+\$" [$other getName]]} {
+        set width [expr {max($width, [$other getWidth])}]
+      }
+    }
+  }
+  return $width
+}
+
 proc place_read_registers {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -32,10 +72,9 @@ proc place_read_registers {} {
       if {![string match dout1* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      foreach sink [[$iterm getNet] getITerms] {
-        if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
-          lappend registers [list [[$iterm getBBox] xMin] [$sink getInst]]
-        }
+      set register [read_register [$iterm getNet]]
+      if {$register ne ""} {
+        lappend registers [list [[$iterm getBBox] xMin] $register]
       }
     }
     if {![llength $registers]} {
@@ -68,7 +107,7 @@ proc place_read_registers {} {
 
     foreach entry [lsort -integer -index 0 $registers] {
       lassign $entry target inst
-      set width [[$inst getMaster] getWidth]
+      set width [widest_size [$inst getMaster]]
       set best {}
       set index -1
       foreach row_entry $rows spans $used {
@@ -106,7 +145,7 @@ proc place_read_registers {} {
       $inst setOrient [$row getOrient]
       $inst setLocation $left [[$row getBBox] yMin]
       $inst setPlacementStatus FIRM
-      lset used $index [linsert [lindex $used $index] end [list $left [expr {$left + [[$inst getMaster] getWidth]}]]]
+      lset used $index [linsert [lindex $used $index] end [list $left [expr {$left + $width}]]]
     }
   }
 }

@@ -84,7 +84,10 @@ proc check_macros {} {
       if {[string compare [$first getName] [$second getName]] >= 0} {
         continue
       }
-      if {[[$first getBBox] overlaps [$second getBBox]]} {
+      set one [$first getBBox]
+      set two [$second getBBox]
+      if {[$one xMin] < [$two xMax] && [$two xMin] < [$one xMax] &&
+          [$one yMin] < [$two yMax] && [$two yMin] < [$one yMax]} {
         check_fail "macros [$first getName] and [$second getName] overlap"
       }
     }

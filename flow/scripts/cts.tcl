@@ -9,12 +9,15 @@ open_stage
 estimate_parasitics -placement
 
 # Clock tree
-# Clock gates are kept as they are and the tree is built through them.
+# Clock gates are kept as they are and the tree is built through them. The
+# tree takes no non-default rule, because the global router otherwise drops
+# the rules net by net in one congestion round after another.
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 clock_tree_synthesis \
   -root_buf [design_setting cts_root_buffer sky130_fd_sc_hd__clkbuf_16] \
   -buf_list [design_setting cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}] \
   -sink_clustering_enable \
+  -apply_ndr none \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement

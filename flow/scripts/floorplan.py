@@ -18,7 +18,11 @@ design_dir = pathlib.Path(environment["DESIGN_DIR"])
 tech = Tech()
 tech.readLef(environment["TECH_LEF"])
 tech.readLef(environment["CELL_LEF"])
+for macro_lef in dict.fromkeys(environment.get("MACRO_LEFS", "").split()):
+    tech.readLef(macro_lef)
 tech.readLiberty(environment["SLOW_LIB"])
+for macro_lib in dict.fromkeys(environment.get("MACRO_SLOW_LIBS", "").split()):
+    tech.readLiberty(macro_lib)
 design = Design(tech)
 design.readVerilog(environment["STAGE_IN"])
 design.link(environment["DESIGN_TOP"])
@@ -54,6 +58,13 @@ design.evalTclString(
 design.evalTclString("make_tracks")
 
 # ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+if hasattr(design_floorplan, "place_macros"):
+    design_floorplan.place_macros(design, block)
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
@@ -77,8 +88,12 @@ design.evalTclString(
 replaced = scan.replace_flops(block, tech.getDB())
 print(f"scan flops {replaced}")
 
-core_box = block.getCoreArea()
-core_area = core_box.dx() * core_box.dy() / dbu ** 2
+# The core may be a polygon (an L), not its bounding box
+core_points = [(point.getX(), point.getY()) for point in block.getCoreAreaPolygon().getPoints()]
+if len(core_points) > 1 and core_points[0] == core_points[-1]:
+    core_points.pop()
+core_area = abs(sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1)
+                    in zip(core_points, core_points[1:] + core_points[:1]))) / 2 / dbu ** 2
 placed_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                   for inst in block.getInsts()) / dbu ** 2
 print(f"utilization {100 * placed_area / core_area:.1f}% of {core_area:.0f} um2 core")

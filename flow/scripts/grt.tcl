@@ -18,7 +18,7 @@ foreach {layer adjustment} [design_setting route_adjustments {met1 0.6 met2 0.45
 
 # Global route
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-global_route -congestion_iterations 50 -congestion_report_file $reports/5_2_grt_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_2_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 5_2_grt_first
 

@@ -30,6 +30,12 @@ proc load_corners {{corners {ss ff}}} {
       ff { read_liberty -corner ff $::env(FAST_LIB) }
       tt { read_liberty -corner tt $::env(TT_LIB) }
     }
+    set macro_libs MACRO_[dict get {ss SLOW ff FAST tt TT} $corner]_LIBS
+    if {[info exists ::env($macro_libs)]} {
+      foreach macro_lib [lsort -unique $::env($macro_libs)] {
+        read_liberty -corner $corner $macro_lib
+      }
+    }
   }
 }
 

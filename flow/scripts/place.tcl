@@ -10,7 +10,12 @@ estimate_parasitics -placement
 report_stage 4_2_scan
 
 # Port buffers
-buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+# Inputs already have theirs where global placement buffered by fanout.
+set port_sides {-inputs -outputs}
+if {[design_setting place_buffer_gain 0] > 0} {
+  set port_sides {-outputs}
+}
+buffer_ports {*}$port_sides -buffer_cell sky130_fd_sc_hd__buf_4
 
 # Electrical repair
 repair_design -slew_margin 10 -cap_margin 10

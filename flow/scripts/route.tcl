@@ -10,16 +10,13 @@ open_stage
 set reports $::env(REPORT_DIR)
 
 # Detailed route
-set route_options [list \
-  -output_drc $reports/5_3_route_drc.rpt \
-  -bottom_routing_layer [design_setting min_routing_layer met1] \
-  -top_routing_layer [design_setting max_routing_layer met4] \
-  -drc_report_iter_step 10 \
-  -verbose 1]
+set route_options [list -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_step 5 \
+  -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_options
 
 # Antennas
 # Each repair places diodes and routes again, up to three rounds.
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 set round 0
 while {[check_antennas -report_file $reports/5_3_route_antenna.rpt] > 0 && $round < 3} {
   repair_antennas -iterations 5 -ratio_margin [design_setting antenna_ratio_margin 30]
@@ -36,7 +33,7 @@ if {[file exists $reports/5_3_route_drc.rpt]} {
 }
 puts "route violations $violations"
 puts "antenna nets [check_antennas]"
-if {![grt::have_routes] || ![drt::design_is_routed]} {
+if {![design_is_routed]} {
   check_fail "design is not fully routed"
 }
 

@@ -68,10 +68,15 @@ for name, key in (("via", (68, 44)), ("via2", (69, 44)), ("via3", (70, 44))):
     if counts.get(key, (0, 0))[0] == 0:
         print(f"stream.py: no {name} cuts in the stream")
         errors += 1
-labels = sum(counts.get((layer, datatype), (0, 0))[1] for layer in range(67, 73) for datatype in (5, 16, 20))
-print(f"labels {labels}")
-if labels == 0:
-    print("stream.py: no pin labels in the stream")
+# Every DEF pin needs its label in the top cell itself
+with open(environment["STREAM_DEF"]) as handle:
+    pins = next((int(line.split()[1]) for line in handle if line.startswith("PINS ")), 0)
+labels = 0
+for layer_index in stream.layer_indexes():
+    labels += sum(1 for shape in top.shapes(layer_index).each() if shape.is_text())
+print(f"pins {pins} labels {labels}")
+if labels < pins:
+    print("stream.py: pins without a label in the top cell")
     errors += 1
 
 if errors:

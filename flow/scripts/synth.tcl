@@ -17,8 +17,24 @@ foreach cell [concat $::env(DONT_USE_CELLS) sky130_fd_sc_hd__dlygate* sky130_fd_
 }
 
 # Read
+# Macros and hardened blocks are read as Liberty cells and their own RTL is
+# left out, so that they stay black boxes without parameters on the instance.
 read_liberty -lib $liberty
-read_slang --top $top {*}$::env(RTL_FILES)
+set macro_libs {}
+if {[info exists ::env(MACRO_TT_LIBS)]} {
+  set macro_libs [lsort -unique $::env(MACRO_TT_LIBS)]
+}
+foreach macro_lib $macro_libs {
+  read_liberty -lib $macro_lib
+}
+set rtl_files {}
+foreach file $::env(RTL_FILES) {
+  if {[info exists ::env(BLACKBOX_MODULES)] && [file rootname [file tail $file]] in $::env(BLACKBOX_MODULES)} {
+    continue
+  }
+  lappend rtl_files $file
+}
+read_slang --top $top {*}$rtl_files
 hierarchy -check -top $top
 
 # Generic synthesis
@@ -58,7 +74,11 @@ insbuf -buf sky130_fd_sc_hd__buf_4 A X
 
 # Reports
 tee -o $reports/synth_check.rpt check
-tee -o $reports/synth_stat.rpt stat -liberty $liberty
+set stat_libs [list -liberty $liberty]
+foreach macro_lib $macro_libs {
+  lappend stat_libs -liberty $macro_lib
+}
+tee -o $reports/synth_stat.rpt stat {*}$stat_libs
 check -assert -mapped
 
 write_verilog -noattr -noexpr -nohex -nodec $netlist

@@ -51,6 +51,13 @@ if {[regexp {^[5-9]_} $::env(VIEW_SOURCE)]} {
 }
 set ::sdc_mode func
 open_stage $short
-estimate_parasitics -placement
+
+# Parasitics
+# The final stage leaves one extracted SPEF a corner beside its database.
+if {$::env(VIEW_SOURCE) eq "6_final"} {
+  read_spef [file rootname $::env(STAGE_IN)].$short.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
