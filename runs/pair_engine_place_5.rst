@@ -10,7 +10,7 @@ Pair Engine Placement, Run 5
 1. Run
 ======
 
-The package was changed to HITS_PER_VIEW = 6 at 01:51, after run 4, and
+HITS_PER_VIEW was set to 6 in the package after run 4, and
 the flow was run again by ``make -f flow/Makefile DESIGN=pair_engine
 views image ci``. Synthesis gave 21,517 cells and 150,318 um2 of cell area
 with 2,951 flops. The die came out at 389.16 x 829.60 um, at 55.9%
