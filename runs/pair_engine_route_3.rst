@@ -52,9 +52,13 @@ rails already crowd, while met3 was little more than a third used.
 3. Fix
 ======
 
-The run was stopped after the third iteration. Run 4 leaves met1 at an
-adjustment of 0.60 and lowers met3 to 0.10, so that horizontal wires go
-to met3, and keeps the vertical layers as they were.
+The run was stopped in its fourth iteration. That was early, because the
+router's count usually falls most from the fourth iteration on, as run 4
+shows. Run 4 holds back more of met1 so that horizontal wires go to met3,
+and keeps the vertical layers nearly free. A first try with 0.60, 0.15,
+0.10 and 0.10 left an overflow of 84 (56 of it on met4) after 30
+congestion iterations. Run 4 takes 0.50, 0.10, 0.10 and 0.05 with up to
+100 iterations.
 
 4. Results
 ==========

@@ -11,3 +11,4 @@ pair_engine_route_1,pair_engine,5_1_cts,1.944,0.000,0.055,,,190340,,2026-12-24
 pair_engine_route_2,pair_engine,5_2_grt,1.206,0.000,0.062,8935,,190549,,2026-12-24
 pair_engine_route_3,pair_engine,5_3_route,0.187,0.000,0.041,0,23436,191346,,2026-12-24
 associator_place_4,associator,4_place_grt,-0.316,-7.461,0.120,0,,3936814,,2026-12-24
+pair_engine_route_4,pair_engine,5_2_grt,0.004,0.000,0.027,0,,190505,,2026-12-24

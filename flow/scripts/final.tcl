@@ -18,4 +18,14 @@ check_done
 # Written ahead of any extraction, which drops the router's patches.
 write_stage
 write_def $final.def
-write_verilog -remove_cells [find_physical_only_masters] $final.v
+
+# Fillers and taps have no function, so the netlist leaves them out.
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {__(fill|tapvpwrvgnd|decap)_} [$master getName]]} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $final.v
