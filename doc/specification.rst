@@ -368,7 +368,9 @@ Total                                           26
 =============================================== ==========
 
 The bench reports the worst measured case of that layer window, with its
-engine and the output idle, as ``FIGURE idle_latency_cycles``. It also
+engine and the output idle, as ``FIGURE idle_latency_cycles``. Its run
+``test=latency`` measured 27 cycles, one more than the budget where the
+dispatcher's registered choice of the next list costs a cycle. It also
 reports ``FIGURE track_latency_cycles``, the latency of a whole window
 holding one hit per view in each layer of one sector.
 

@@ -49,6 +49,9 @@ Iteration   Run 3           Run 4
 6                           1,562
 7                           954
 8                           754
+9                           419
+10                          215
+11                          145
 =========== =============== ===============
 
 Each iteration took 3 to 9 minutes on 8 threads.
@@ -78,8 +81,12 @@ Hold WNS at global route    +0.041 ns       +0.027 ns
 Diodes                      214             262
 =========================== =============== ===============
 
-The detailed route, the final database, the GDS and the extracted timing
-of this run were still being produced when this record was written. Their
-figures are in ``build/pair_engine/logs/5_3_route.log`` and
-``build/pair_engine/reports/6_final_setup.rpt``, and the sign-off of this
-layout is recorded in ``pair_engine_signoff_1.rst``.
+The detailed route was ended during its twelfth iteration, with 145
+violations left, when the runs of the working session were stopped. No
+final database, GDS, extracted timing or sign-off run exists for it. The
+next run starts the detailed route again from this global route. At the
+rate above it needs about 90 minutes on 8 threads to reach the point where
+this one stopped, so the congestion over the pair matrix should be read
+from this run's route guides first: a lower engine utilization or a
+different split of the rows and columns across met2 and met4 may shorten
+it.

@@ -10,16 +10,12 @@ Pair Engine Sign-off, Run 1
 1. Run
 ======
 
-The sign-off of the engine is ``signoff run signoff/pair_engine.toml
---out build/pair_engine/signoff -j 8`` on the routed layout of run 4 of
-routing (``6_final.odb``, ``6_final.gds``, ``1_synth.v``). The engine is
-tested where it stands, by the top-level testbench (``associator_tb``,
-instances ``u_engine0`` to ``u_engine3``).
-
-Ahead of it, the checks that need no routed layout were run on their own:
-the function checks on the sources, and the logic checks with the global
-route database standing in for the final one. Their results are given
-below.
+The engine's sign-off checks that need no routed layout were run on their
+own, with ``signoff run signoff/pair_engine.toml --only ...``: the function
+checks on the sources, and the logic checks with the global-route database
+of run 4 of routing standing in for the final one. The engine is tested
+where it stands, by the top-level testbench (``associator_tb``, instances
+``u_engine0`` to ``u_engine3``). The results are given below.
 
 =========== ======= ======================================================
 Check       Result  Figures
@@ -50,10 +46,10 @@ The eight inputs are listed under ``[[allow]]`` with that reason. No
 other entry was needed: the spare cut bytes (``cut_spare``) are read into
 the port header and raise no structure finding.
 
-4. Results
+4. Not run
 ==========
 
-The full run on the routed layout had not finished when this record was
-written. Its verdict and every failed item are in
-``build/pair_engine/signoff/report.json``. Any miss found there belongs
-in ``signoff/pending``, with its figure and cause.
+No whole run was made, because the detailed route of run 4 did not finish
+(``pair_engine_route_4.rst``). Placement, routing, antennas, the grid,
+power and drop, DRC, LVS and timing with extracted parasitics are
+therefore unmeasured, and no miss of theirs is listed yet.

@@ -5,10 +5,10 @@ pair_engine_place_3,pair_engine,4_place,1.621,0.000,-0.387,,,321179,,2026-12-24
 associator_place_1,associator,4_place_grt,-0.259,-0.912,0.090,0,,4244387,,2026-12-24
 associator_place_2,associator,4_place_grt,0.242,0.000,0.089,0,,4238690,,2026-12-24
 pair_engine_place_4,pair_engine,4_place,2.354,0.000,-0.347,,,293527,,2026-12-24
-pair_engine_place_5,pair_engine,4_place,3.297,0.000,-0.307,,,177760,,2026-12-24
+pair_engine_place_5,pair_engine,4_place,3.297,0.000,-0.307,,,177760,e61bc40,2026-12-24
 associator_place_3,associator,4_place_grt,0.782,0.000,0.088,0,,4811801,,2026-12-24
 pair_engine_route_1,pair_engine,5_1_cts,1.944,0.000,0.055,,,190340,,2026-12-24
 pair_engine_route_2,pair_engine,5_2_grt,1.206,0.000,0.062,8935,,190549,,2026-12-24
 pair_engine_route_3,pair_engine,5_3_route,0.187,0.000,0.041,0,23436,191346,,2026-12-24
-associator_place_4,associator,4_place_grt,-0.316,-7.461,0.120,0,,3936814,,2026-12-24
-pair_engine_route_4,pair_engine,5_2_grt,0.004,0.000,0.027,0,,190505,,2026-12-24
+associator_place_4,associator,4_place_grt,-0.316,-7.461,0.120,0,,3936814,0b717da,2026-12-24
+pair_engine_route_4,pair_engine,5_3_route,0.004,0.000,0.027,0,145,190505,3114474,2026-12-24
