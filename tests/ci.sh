@@ -38,6 +38,9 @@ step sizes         bash tests/check_sizes.sh
 step bench_top     signoff run signoff/associator.toml  --only lock,design,bench,coverage,mutants --out $out/signoff_associator -j "$threads"
 step bench_engine  signoff run signoff/pair_engine.toml --only lock,design,bench,mutants --out $out/signoff_pair_engine -j "$threads"
 
+# Four-state simulation of the control outputs after reset
+step xprop         bash signoff/checks/xprop.sh --out $out/xprop
+
 # Both levels build in CI's own folder, so that no routed engine is needed
 engine=$out/pair_engine
 top=$out/associator
