@@ -5,7 +5,7 @@
 THREADS ?= 4
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 
-.PHONY: all test ci model-check sizes bench engine top views clean
+.PHONY: all test ci model-check sizes bench engine top views handoff signoff engine-early-views clean
 
 all: top
 
@@ -36,10 +36,44 @@ engine-%:
 top-%:
 	$(FLOW) DESIGN=associator $*
 
-engine: engine-place engine-views
+# Views after the engine's global route, which the top is built against
+engine-early-views:
+	$(FLOW) DESIGN=pair_engine VIEW_SOURCE=5_2_grt VIEW_DIR=build/pair_engine/views_grt views
+
+engine: engine-final engine-views engine-early-views
 
 top: engine
-	$(FLOW) DESIGN=associator place
+	$(FLOW) DESIGN=associator final
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# GDS, abstract, Liberty a corner, netlist, SPEF a corner and the SDC of the
+# routed top, gathered in one folder.
+
+HANDOFF := build/handoff
+
+handoff: top
+	$(FLOW) DESIGN=associator VIEW_SOURCE=6_final views
+	mkdir -p $(HANDOFF)
+	cp build/associator/6_final.gds $(HANDOFF)/associator.gds
+	cp build/associator/6_final.v $(HANDOFF)/associator.v
+	for corner in ss tt ff; do cp build/associator/6_final.$$corner.spef $(HANDOFF)/associator.$$corner.spef; done
+	cp build/associator/views/associator.lef build/associator/views/associator_*.lib $(HANDOFF)/
+	cp constraints/associator.sdc $(HANDOFF)/associator.sdc
+	ls -l $(HANDOFF)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels from RTL to GDS, the sign-off command at each level, then the
+# project's own checks on the final databases and netlists. Every step runs,
+# and the target fails if any of them did.
+
+SIGNOFF_OUT := build/signoff
+
+signoff: top
+	bash signoff/run_all.sh $(SIGNOFF_OUT) $(THREADS)
 
 clean:
-	rm -rf build/pair_engine build/associator build/bench build/ci
+	rm -rf build/pair_engine build/associator build/bench build/ci build/signoff build/handoff

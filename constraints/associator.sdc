@@ -154,6 +154,15 @@ set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_outside -max $core_half $test_inputs
 set_input_delay {*}$core_outside -min 0.0        $test_inputs
 
+# Both sign-off modes hold scan_en and test_mode by case analysis, so no path
+# from either port is timed there. The flow leaves them free only to time the
+# scan and reset-bypass paths behind them, and drops their own setup checks
+# so that repair does not size their trees, which reach every register, for
+# a 12.5 ns period that they never run at.
+if {$mode eq "flow"} {
+  set_false_path -setup -from $test_inputs
+}
+
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------

@@ -13,7 +13,7 @@ BUILD_DIR   ?= build/$(DESIGN)
 STAMP_DIR   := $(BUILD_DIR)/stamps
 LOG_DIR     := $(BUILD_DIR)/logs
 REPORT_DIR  := $(BUILD_DIR)/reports
-VIEW_DIR    := $(BUILD_DIR)/views
+VIEW_DIR    ?= $(BUILD_DIR)/views
 
 PYTHON   ?= python3
 YOSYS    ?= yosys
@@ -118,7 +118,7 @@ $(eval $(call stage_rule,3_pdn,$(BUILD_DIR)/2_floorplan.odb,$(FLOW_DIR)/scripts/
 $(eval $(call stage_rule,4_1_global_place,$(BUILD_DIR)/3_pdn.odb,$(FLOW_DIR)/scripts/global_place.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 $(eval $(call stage_rule,4_2_scan,$(BUILD_DIR)/4_1_global_place.odb,$(FLOW_DIR)/scripts/scan.py,$(PYTHON_RUN),))
 $(eval $(call stage_rule,4_place,$(BUILD_DIR)/4_2_scan.odb,$(FLOW_DIR)/scripts/place.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
-$(eval $(call stage_rule,5_1_cts,$(BUILD_DIR)/4_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
+$(eval $(call stage_rule,5_1_cts,$(BUILD_DIR)/4_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS) $(wildcard $(DESIGN_DIR)/clock_tree.tcl)))
 $(eval $(call stage_rule,5_2_grt,$(BUILD_DIR)/5_1_cts.odb,$(FLOW_DIR)/scripts/grt.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 $(eval $(call stage_rule,5_3_route,$(BUILD_DIR)/5_2_grt.odb,$(FLOW_DIR)/scripts/route.tcl,$(ROUTE_RUN),$(TIMING_INPUTS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 $(eval $(call stage_rule,5_4_fill,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/fill.tcl,$(OPENROAD_RUN),))
@@ -154,8 +154,9 @@ $(REPORT_DIR)/6_final_setup.rpt: $(FINAL_SPEFS) $(FLOW_DIR)/scripts/final_report
 
 # Stream
 # The final stage writes the DEF beside its database.
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/scripts/stream.py | $(LOG_DIR)
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/scripts/stream.py $(MACRO_GDS) | $(LOG_DIR)
 	STREAM_DEF=$(BUILD_DIR)/6_final.def STREAM_OUT=$@ CELL_GDS=$(CELL_GDS) LAYER_MAP=$(LAYER_MAP) \
+	  MACRO_LEFS="$(MACRO_LEFS)" MACRO_GDS="$(MACRO_GDS)" \
 	  DESIGN_TOP=$(DESIGN_TOP) klayout -zz -r $(FLOW_DIR)/scripts/stream.py > $(LOG_DIR)/6_final_gds.log 2>&1 \
 	  || { tail -n 30 $(LOG_DIR)/6_final_gds.log; exit 1; }
 
@@ -172,19 +173,30 @@ VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).li
 
 VIEW_INPUTS := $(BUILD_DIR)/$(VIEW_SOURCE).odb $(if $(filter 6_final,$(VIEW_SOURCE)),$(FINAL_SPEFS))
 
-$(STAMP_DIR)/views: $(VIEW_INPUTS) $(LAYER_RC) FORCE | $(STAMP_DIR)
+VIEW_STAMP := $(STAMP_DIR)/$(notdir $(VIEW_DIR))
+
+$(VIEW_STAMP): $(VIEW_INPUTS) $(LAYER_RC) FORCE | $(STAMP_DIR)
 	$(STAMP) $@ $(VIEW_INPUTS) $(TIMING_INPUTS) $(DESIGN_CONFIG) $(COMMON_TCL) \
 	  $(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/tools/lef_antenna.py --value "VIEW_CORNERS=$(VIEW_CORNERS)" \
 	  --value "VIEW_SOURCE=$(VIEW_SOURCE)"
 
-$(VIEW_DIR)/$(DESIGN).lef $(VIEW_LIBS) &: $(STAMP_DIR)/views | $(VIEW_DIR) $(LOG_DIR)
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_LIBS) &: $(VIEW_STAMP) | $(VIEW_DIR) $(LOG_DIR)
 	for corner in abstract $(VIEW_CORNERS); do \
 	  STAGE_IN=$(BUILD_DIR)/$(VIEW_SOURCE).odb VIEW_SOURCE=$(VIEW_SOURCE) VIEW_CORNER=$$corner \
 	    $(OPENROAD_RUN) $(FLOW_DIR)/scripts/views.tcl > $(LOG_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/views_$$corner.log; exit 1; }; \
 	done
 
-views: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_LIBS)
+# The routed level's GDS and netlist go beside its views
+VIEW_LAYOUT := $(if $(filter 6_final,$(VIEW_SOURCE)),$(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v)
+
+$(VIEW_DIR)/$(DESIGN).gds: $(BUILD_DIR)/6_final.gds | $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN).v: $(BUILD_DIR)/6_final.odb | $(VIEW_DIR)
+	cp $(BUILD_DIR)/6_final.v $@
+
+views: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(VIEW_LAYOUT)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -13,8 +13,10 @@ RTL_FILES ?= $(shell $(PYTHON) $(FLOW_DIR)/tools/design_files.py $(DESIGN_JSON))
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
-# The engine is a hardened partition and stays a black box in synthesis. Its
-# views come from its own flow.
+# The engine is a hardened partition and stays a black box in synthesis. The
+# top is built against the engine's views after its global route, so that
+# both levels can be built side by side, and its GDS takes the routed
+# engine's own. Sign-off and flat timing read the routed engine's views.
 
 BLACKBOX_MODULES := pair_engine
 
@@ -22,12 +24,15 @@ SRAM_NAME    := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LEF     := $(BUILD_DIR)/macros/$(SRAM_NAME).lef
 SRAM_LIB     := $(BUILD_DIR)/macros/$(SRAM_NAME).lib
-ENGINE_VIEWS ?= build/pair_engine/views
+ENGINE_VIEWS ?= build/pair_engine/views_grt
+ENGINE_GDS   ?= build/pair_engine/views/pair_engine.gds
 
 MACRO_LEFS      := $(SRAM_LEF) $(ENGINE_VIEWS)/pair_engine.lef
 MACRO_SLOW_LIBS := $(SRAM_LIB) $(ENGINE_VIEWS)/pair_engine_ss_100C_1v60.lib
 MACRO_FAST_LIBS := $(SRAM_LIB) $(ENGINE_VIEWS)/pair_engine_ff_n40C_1v95.lib
 MACRO_TT_LIBS   := $(SRAM_LIB) $(ENGINE_VIEWS)/pair_engine_tt_025C_1v80.lib
+
+MACRO_GDS       := $(SRAM_KIT)/gds/$(SRAM_NAME).gds $(ENGINE_GDS)
 
 export BLACKBOX_MODULES MACRO_LEFS MACRO_SLOW_LIBS MACRO_FAST_LIBS MACRO_TT_LIBS
 

@@ -7,6 +7,29 @@ source $::env(FLOW_DIR)/scripts/checks.tcl
 
 open_stage
 estimate_parasitics -placement
+if {[file exists $::env(DESIGN_DIR)/clock_tree.tcl]} {
+  source $::env(DESIGN_DIR)/clock_tree.tcl
+}
+
+# Macros without insertion delay
+# The tree builder balances macros on a tree of their own by the insertion
+# delay in their Liberty, and registers on a second tree hung to match it. A
+# macro whose Liberty gives none would be clocked one tree depth ahead of the
+# registers, so its clock pins are taken off the net here and joined to the
+# nearest register leaf once the tree stands.
+set detached_pins {}
+foreach {master_name pin_names} [design_setting cts_detached_pins {}] {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    foreach pin_name $pin_names {
+      set iterm [$inst findITerm $pin_name]
+      lappend detached_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
 
 # Clock tree
 # Clock gates are kept as they are and the tree is built through them. The
@@ -21,6 +44,69 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 detailed_placement
+
+# Detached clock pins onto register leaves
+proc clock_source {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match *clkbuf* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+if {[llength $detached_pins] > 0} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *clkbuf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$output getNet] getITerms] {
+      if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
+        lappend leaves [list [$output getNet] [[clock_source [$output getNet]] getName] {*}[$inst getLocation]]
+        break
+      }
+    }
+  }
+  foreach detached $detached_pins {
+    lassign $detached iterm source
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf net leaf_source leaf_x leaf_y
+      if {$leaf_source ne $source} {
+        continue
+      }
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      check_fail "no register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    $iterm connect $best
+    puts [format "clock pin %s/%s joined to %s at %.1f um" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  }
+  repair_clock_nets
+}
 
 # Port budgets on the built tree
 # The SDC is read again, so that each port delay counts from the mean

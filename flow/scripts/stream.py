@@ -17,7 +17,8 @@ design = environment["DESIGN_TOP"]
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
 lefdef.map_file = os.path.abspath(environment["LAYER_MAP"])
-lefdef.lef_files = [os.path.abspath(environment["TECH_LEF"]), os.path.abspath(environment["CELL_LEF"])]
+lefdef.lef_files = [os.path.abspath(path) for path in
+                    [environment["TECH_LEF"], environment["CELL_LEF"]] + environment.get("MACRO_LEFS", "").split()]
 lefdef.read_lef_with_def = False
 lefdef.produce_cell_outlines = False
 lefdef.dbu = 0.001
@@ -27,18 +28,28 @@ layout.read(environment["STREAM_DEF"], options)
 top_index = layout.cell(design).cell_index()
 
 # Cell layouts
-# The abstracts are emptied and filled from the kit's cell GDS.
+# The abstracts are emptied and filled from the kit's cell GDS and the macros'
+# own. A hardened block's GDS holds the kit's cells again, which overwrite
+# their equals instead of adding a second copy of every shape.
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
-for path in environment["CELL_GDS"].split():
-    layout.read(path)
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in environment["CELL_GDS"].split() + environment.get("MACRO_GDS", "").split():
+    layout.read(path, gds_options)
 
 # Top cell alone
 stream = pya.Layout()
 stream.dbu = layout.dbu
 top = stream.create_cell(design)
 top.copy_tree(layout.cell(design))
+
+# Via cells are named after the design, so that a level above can read this
+# stream beside its own vias of the same name.
+for cell in stream.each_cell():
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{design}_{cell.name}"
 
 errors = 0
 for cell in stream.each_cell():
