@@ -31,7 +31,7 @@ lef  = "$top_build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 [[macro]]
 name = "pair_engine"
 lef  = "$engine_views/pair_engine.lef"
-gds  = "build/pair_engine/6_final.gds"
+gds  = "$engine_views/pair_engine.gds"
 lib  = { slow = "$engine_views/pair_engine_ss_100C_1v60.lib", typical = "$engine_views/pair_engine_tt_025C_1v80.lib", fast = "$engine_views/pair_engine_ff_n40C_1v95.lib" }
 
 # ----------------------------------------------------------------------------

@@ -31,9 +31,22 @@ set scan_chain_end_avoid {*.stage1$*}
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
+# At a density of 0.60 the merger packed into a strip 95 um tall over the
+# engines' pins, 70% full, and repair overflowed global routing there.
 
-set place_density     0.60
+set place_density     0.50
 set place_padding     1
 set place_buffer_gain 4.0
 set setup_margin      0.0
 set hold_margin       0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# The cut and point buses run through the band over the engines, where the
+# met4 straps begin and their via stacks take met2 and met3 at every rail.
+# The platform's adjustments left single overflows there that stopped repair
+# on the routed wires (GRT-0232). The top's layers are under 25% full, so
+# they keep more of their tracks.
+
+set route_adjustments {met1 0.5 met2 0.3 met3 0.1 met4 0.1 met5 0.1}
