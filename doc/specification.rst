@@ -672,5 +672,7 @@ tree has one branch into the west leg (window builders, dispatchers, read
 registers and the 16 bank clock pins) and one along the engine row (engine
 clock pins and the band's registers). The engine's clock pin is reached
 earlier by the engine's own insertion delay, so that engine and top
-registers see the same arrival. ``ring_clk`` has a small tree of its own
+registers see the same arrival. The SRAM's view gives no insertion delay,
+so its two clock pins are joined to the register leaves nearest to them
+once the tree is built, and are clocked with the registers. ``ring_clk`` has a small tree of its own
 near the notch.
