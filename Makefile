@@ -42,8 +42,11 @@ engine-early-views:
 
 engine: engine-final engine-views engine-early-views
 
+# Antenna diodes placed after the top's detailed route moved enough cells to
+# give the router 36,000 violations to clear again, so the top keeps the
+# diodes of its global route and reports what is left.
 top: engine
-	$(FLOW) DESIGN=associator final
+	$(FLOW) DESIGN=associator ROUTE_ANTENNA_ROUNDS=0 final
 
 # ----------------------------------------------------------------------------
 # Hand-off views

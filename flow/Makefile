@@ -6,6 +6,7 @@ DESIGN           ?= pair_engine
 THREADS          ?= 4
 ROUTE_THREADS    ?= 8
 ROUTE_ITERATIONS ?= 64
+ROUTE_ANTENNA_ROUNDS ?= 3
 
 FLOW_DIR    := flow
 DESIGN_DIR  := $(FLOW_DIR)/$(DESIGN)
@@ -63,7 +64,7 @@ TIMING_INPUTS := $(LAYER_RC) $(SDC_FILE) /opt/signoff/sdc.tcl
 export DESIGN DESIGN_TOP DESIGN_DIR BUILD_DIR REPORT_DIR VIEW_DIR FLOW_DIR THREADS
 export TECH_LEF CELL_LEF TT_LIB SLOW_LIB FAST_LIB LAYER_RC SDC_FILE
 export TAP_CELL TIE_CELL ABC_DRIVER_CELL ABC_LOAD_FF DONT_USE_CELLS
-export RTL_FILES CLOCK_PERIOD_NS PYTHON RCX_MAX RCX_NOM RCX_MIN ROUTE_ITERATIONS
+export RTL_FILES CLOCK_PERIOD_NS PYTHON RCX_MAX RCX_NOM RCX_MIN ROUTE_ITERATIONS ROUTE_ANTENNA_ROUNDS
 
 OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 PYTHON_RUN   := $(OPENROAD) -python -no_splash -exit -threads $(THREADS)
@@ -76,7 +77,7 @@ ifeq ($(.DEFAULT_GOAL),)
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place cts grt route fill final gds views ci image route_image clean-design
+.PHONY: FORCE synth floorplan pdn place cts grt route repair fill final gds views ci image route_image clean-design
 
 $(BUILD_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(VIEW_DIR):
 	mkdir -p $@
@@ -113,6 +114,9 @@ $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1) | $(LOG_DIR) $(REPORT_DIR)
 	$(CHECK_LOG) $(LOG_DIR)/$(1).log
 endef
 
+# The repair stage reads the extraction of the routed layout
+ROUTE_SPEFS := $(BUILD_DIR)/5_3_route.ss.spef $(BUILD_DIR)/5_3_route.tt.spef $(BUILD_DIR)/5_3_route.ff.spef
+
 $(eval $(call stage_rule,2_floorplan,$(BUILD_DIR)/1_synth.v,$(FLOW_DIR)/scripts/floorplan.py,$(PYTHON_RUN),$(DESIGN_HOOKS) $(FLOW_DIR)/scripts/scan.py))
 $(eval $(call stage_rule,3_pdn,$(BUILD_DIR)/2_floorplan.odb,$(FLOW_DIR)/scripts/pdn.tcl,$(OPENROAD_RUN),$(DESIGN_HOOKS)))
 $(eval $(call stage_rule,4_1_global_place,$(BUILD_DIR)/3_pdn.odb,$(FLOW_DIR)/scripts/global_place.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
@@ -120,9 +124,19 @@ $(eval $(call stage_rule,4_2_scan,$(BUILD_DIR)/4_1_global_place.odb,$(FLOW_DIR)/
 $(eval $(call stage_rule,4_place,$(BUILD_DIR)/4_2_scan.odb,$(FLOW_DIR)/scripts/place.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 $(eval $(call stage_rule,5_1_cts,$(BUILD_DIR)/4_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS) $(wildcard $(DESIGN_DIR)/clock_tree.tcl)))
 $(eval $(call stage_rule,5_2_grt,$(BUILD_DIR)/5_1_cts.odb,$(FLOW_DIR)/scripts/grt.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
-$(eval $(call stage_rule,5_3_route,$(BUILD_DIR)/5_2_grt.odb,$(FLOW_DIR)/scripts/route.tcl,$(ROUTE_RUN),$(TIMING_INPUTS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call stage_rule,5_4_fill,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/fill.tcl,$(OPENROAD_RUN),))
-$(eval $(call stage_rule,6_final,$(BUILD_DIR)/5_4_fill.odb,$(FLOW_DIR)/scripts/final.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
+$(eval $(call stage_rule,5_3_route,$(BUILD_DIR)/5_2_grt.odb,$(FLOW_DIR)/scripts/route.tcl,$(ROUTE_RUN),$(TIMING_INPUTS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+$(eval $(call stage_rule,5_4_repair,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(ROUTE_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(eval $(call stage_rule,5_5_fill,$(BUILD_DIR)/5_4_repair.odb,$(FLOW_DIR)/scripts/fill.tcl,$(OPENROAD_RUN),))
+$(eval $(call stage_rule,6_final,$(BUILD_DIR)/5_5_fill.odb,$(FLOW_DIR)/scripts/final.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
+
+# Extraction of the routed layout, which the repair stage reads
+$(STAMP_DIR)/5_4_repair: $(ROUTE_SPEFS)
+
+$(BUILD_DIR)/5_3_route.%.spef: $(BUILD_DIR)/5_3_route.odb $(FLOW_DIR)/scripts/extract.tcl | $(LOG_DIR)
+	STAGE_IN=$< EXTRACT_RULES=$(EXTRACT_RULES_$*) EXTRACT_OUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(LOG_DIR)/5_3_route_extract_$*.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/5_3_route_extract_$*.log; exit 1; }
+	$(CHECK_LOG) $(LOG_DIR)/5_3_route_extract_$*.log
 
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -131,7 +145,8 @@ place:     $(BUILD_DIR)/4_place.odb
 cts:       $(BUILD_DIR)/5_1_cts.odb
 grt:       $(BUILD_DIR)/5_2_grt.odb
 route:     $(BUILD_DIR)/5_3_route.odb
-fill:      $(BUILD_DIR)/5_4_fill.odb
+repair:    $(BUILD_DIR)/5_4_repair.odb
+fill:      $(BUILD_DIR)/5_5_fill.odb
 final:     $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/6_final_setup.rpt
 
 # Extraction

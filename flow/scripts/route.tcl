@@ -15,10 +15,11 @@ set route_options [list -output_drc $reports/5_3_route_drc.rpt -drc_report_iter_
 detailed_route {*}$route_options
 
 # Antennas
-# Each repair places diodes and routes again, up to three rounds.
+# Each repair places diodes and routes again, up to ROUTE_ANTENNA_ROUNDS
+# rounds.
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 set round 0
-while {[check_antennas -report_file $reports/5_3_route_antenna.rpt] > 0 && $round < 3} {
+while {[check_antennas -report_file $reports/5_3_route_antenna.rpt] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   repair_antennas -iterations 5 -ratio_margin [design_setting antenna_ratio_margin 30]
   detailed_route {*}$route_options
   incr round

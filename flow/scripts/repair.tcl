@@ -1,0 +1,83 @@
+# ============================================================================
+# repair.tcl  timing and slew repair on the routed database
+# ============================================================================
+
+source $::env(FLOW_DIR)/scripts/open.tcl
+source $::env(FLOW_DIR)/scripts/checks.tcl
+
+set ::clock_tree_built 1
+open_stage {ss tt ff}
+set_propagated_clock [all_clocks]
+set reports $::env(REPORT_DIR)
+
+# Extracted wires
+# The router's detours made the matrix nets up to three times their global
+# routes, so repair works from the extraction of the routed layout.
+foreach corner {ss tt ff} {
+  read_spef -corner $corner [file rootname $::env(STAGE_IN)].$corner.spef
+}
+report_stage 5_4_repair_before
+
+# Placement before repair
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+global_route -start_incremental
+repair_clock_nets -max_wire_length [design_setting repair_clock_wire_length 300]
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin [design_setting setup_margin 0.0] -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin [design_setting hold_margin 0.05] -allow_setup_violations \
+  -max_buffer_percent [design_setting hold_buffer_percent 20]
+detailed_placement
+check_placement -verbose
+
+# Wires of changed cells
+# Every net on a new, moved or resized cell loses its wires, so that the
+# router connects it again.
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "repair touched [dict size $touched] nets"
+global_route -end_incremental -congestion_report_file $reports/5_4_repair_congestion.rpt
+
+# Detailed route of the changed nets
+detailed_route -output_drc $reports/5_4_repair_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set violations 0
+if {[file exists $reports/5_4_repair_drc.rpt]} {
+  set handle [open $reports/5_4_repair_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "route violations $violations"
+puts "antenna nets [check_antennas -report_file $reports/5_4_repair_antenna.rpt]"
+if {![design_is_routed]} {
+  check_fail "design is not fully routed"
+}
+
+estimate_parasitics -global_routing
+report_stage 5_4_repair
+
+global_connect
+check_supplies
+check_done
+write_stage
