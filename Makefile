@@ -5,7 +5,7 @@
 THREADS ?= 4
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 
-.PHONY: all test ci model-check sizes bench engine top views handoff signoff engine-early-views clean
+.PHONY: all test ci model-check sizes bench engine top views handoff signoff engine-final engine-early-views clean
 
 all: top
 
@@ -40,13 +40,21 @@ top-%:
 engine-early-views:
 	$(FLOW) DESIGN=pair_engine VIEW_SOURCE=5_2_grt VIEW_DIR=build/pair_engine/views_grt views
 
+# The engine's repair on the routed layout moved cells in the full pair
+# matrix and left 59,232 violations to route again, so it is filled as
+# routed until its core is taller.
+engine-final:
+	$(FLOW) DESIGN=pair_engine ROUTE_REPAIR=0 final
+
 engine: engine-final engine-views engine-early-views
 
 # Antenna diodes placed after the top's detailed route moved enough cells to
 # give the router 36,000 violations to clear again, so the top keeps the
-# diodes of its global route and reports what is left.
+# diodes of its global route and reports what is left. Its repair on the
+# routed layout touched 5,987 nets, whose incremental global route had not
+# ended after 30 minutes, so the top is filled as routed.
 top: engine
-	$(FLOW) DESIGN=associator ROUTE_ANTENNA_ROUNDS=0 final
+	$(FLOW) DESIGN=associator ROUTE_ANTENNA_ROUNDS=0 ROUTE_REPAIR=0 final
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -3,9 +3,9 @@
    associator_route_1.rst  top clock tree and global route
    ===========================================================================
 
-==========================================
+=============================================
 Associator Clock Tree and Global Route, Run 1
-==========================================
+=============================================
 
 1. Run
 ======

@@ -896,8 +896,9 @@ def main():
         clocks = testbench(out / "scan_shift_tb.v", module, chains, cycles, arguments.level)
         sources = [out / "scan_shift_tb.v"]
         dropped = 0
-        for netlist in netlists:
-            copy = out / f"sim_{netlist.name}"
+        # Both levels' final netlists may share a file name
+        for index, netlist in enumerate(netlists):
+            copy = out / f"sim_{index}_{netlist.name}"
             dropped += simulation_netlist(netlist, copy, sram_model)
             sources.append(copy)
         sources += models + [sram]
