@@ -173,13 +173,15 @@ if {$mode eq "flow"} {
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside 0.0 [get_ports ring_rst_n]
 
-# core_rst_n is asynchronous, so one core period replaces its recovery check
-set_max_delay 12.5 -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n is asynchronous, so one core period replaces its recovery check.
+# In shift mode the core clock runs at the shift period, and test_mode
+# passes the port straight to the flops' resets (the reset bypass).
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n is asynchronous, so it has no hold or removal requirement
 set_false_path -hold -from [get_ports core_rst_n]
 
 # ring_rst_n is asynchronous, so one ring period replaces its recovery check
-set_max_delay 50.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n is asynchronous, so it has no hold or removal requirement
 set_false_path -hold -from [get_ports ring_rst_n]
 

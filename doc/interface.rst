@@ -21,7 +21,8 @@ and point order in section 4 of the same document.
 
 The block has an L-shaped outline. The hit streams enter on the west edge.
 The point output, the ring, both clocks and both resets are placed on the
-two edges of the notch, and the scan and test ports on the south edge.
+two edges of the notch, the engines' scan chains on the notch above each
+engine, and the other scan and test ports on the south edge.
 
 2. Top-level ports
 ==================
@@ -50,11 +51,14 @@ core_rst_n       1     in        asynchronous         notch  Core reset, active 
 ring_rst_n       1     in        asynchronous         notch  Ring reset, active low
 scan_en          1     in        static               south  Scan shift and clock-gate enable
 test_mode        1     in        static               south  Reset synchronizer bypass
-scan_in          27    in        core_clk, ring_clk   south  Scan chain inputs
-scan_out         27    out       core_clk, ring_clk   south  Scan chain outputs
+scan_in          27    in        core_clk, ring_clk   both   Scan chain inputs
+scan_out         27    out       core_clk, ring_clk   both   Scan chain outputs
 ================ ===== ========= ==================== ====== ===============================
 
-Scan bits 0 to 25 belong to ``core_clk`` and bit 26 to ``ring_clk``. The
+Scan bits 0 to 25 belong to ``core_clk`` and bit 26 to ``ring_clk``. Bits
+0 to 19 pass through the engines (five a copy) and stand on the notch's
+horizontal edge right above each engine's scan pins; bits 20 to 26 stand on
+the south edge. The
 assignment of chains to bits is given in the Strip Hit Associator
 specification, section 10.
 

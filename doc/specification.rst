@@ -610,7 +610,10 @@ the quadrant ``Q`` are
 with ``Q`` rounded up to 4 um. The engine is a rectangle of 826 sites
 (379.96 um) of core plus 4.6 um margins, 389.16 um wide, so four engines
 and three channels of under 40 um fit the east leg. Its height follows
-from its synthesis area at 50% utilization.
+from its synthesis area at 36% utilization. At 50% its pair matrix routed
+only with detours of up to three times the nets' bounding boxes, which
+cost 3.2 ns of setup at ss (runs ``pair_engine_route_5`` and
+``pair_engine_route_6``).
 
 12.2 Placement
 --------------
@@ -645,11 +648,14 @@ Edge                 Layer          Pins
 West                 met3           hit_data, hit_valid, hit_ready of each
                                     stream, beside its bank row
 Notch, horizontal    met2           point_data[0] to [47], point_valid,
-                                    point_ready, from the inner corner east
+                                    point_ready, from the inner corner east;
+                                    each engine's scan_in and scan_out right
+                                    above its scan pins
 Notch, vertical      met3           core_clk, core_rst_n, ring_clk,
                                     ring_rst_n, ring_in_*, ring_out_*, from
                                     the inner corner north
-South                met2           scan_en, test_mode, scan_in, scan_out
+South                met2           scan_en, test_mode, scan_in and
+                                    scan_out of the top's own chains
 ==================== ============== =========================================
 
 12.4 Outlines at RTL freeze

@@ -10,7 +10,10 @@ set core_utilization  0.44
 set tapcell_distance  14
 set min_routing_layer met1
 set max_routing_layer met5
-set min_clock_layer   met3
+# The clock runs on met4 and met5, whose wires are wider and thicker, across
+# a die of 3.4 mm.
+set min_clock_layer   met4
+set clock_rc_layers   {met4 met5}
 set pin_layer         met3
 
 # ----------------------------------------------------------------------------
@@ -38,7 +41,29 @@ set place_density     0.50
 set place_padding     1
 set place_buffer_gain 4.0
 set setup_margin      0.0
-set hold_margin       0.05
+# The routed top missed hold by 0.17 ns at ss after repair with 0.05 ns,
+# on scan paths whose clock arrivals moved when the tree was routed
+# (Associator Route, Run 2).
+set hold_margin       0.15
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# With the builder's defaults the registers' arrivals at ss spread over
+# 1.13 ns on placement parasitics. Smaller leaf clusters, levels balanced
+# across the clock gates and buffers kept off the macros brought that to
+# 0.78 ns; closer trunk buffers and a 250 um bound on clock wires made it
+# worse (1.5 and 9.5 ns). The macro tree drives the four engines from one
+# buffer across 1.3 mm (0.65 ns slew at ss on placement parasitics, 1.54 ns
+# routed). Bounding its clusters to 100 um spread the engines' arrivals over
+# 0.9 ns, so each engine's clock pin gets a buffer of its own instead: the
+# pins then arrive within 0.22 ns with a slew of 0.17 ns.
+
+set cts_obstruction_aware      1
+set cts_balance_levels         1
+set cts_sink_cluster_size      12
+set cts_sink_cluster_diameter  40
+set cts_pin_buffers            {pair_engine core_clk}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -50,3 +75,18 @@ set hold_margin       0.05
 # they keep more of their tracks.
 
 set route_adjustments {met1 0.5 met2 0.3 met3 0.1 met4 0.1 met5 0.1}
+
+# ----------------------------------------------------------------------------
+# Repair and antennas
+# ----------------------------------------------------------------------------
+# The routed top broke the slew limit on 8,042 pins at ss and the antenna
+# rule on 229 nets (Associator Route, Run 2). Its global route had found
+# 1,848 nets over the antenna rule and placed 7,349 diodes, since its long
+# nets run for millimetres. Long wires are now buffered, the slew limit is
+# kept with the margin that the antenna diodes need, and the diodes are
+# placed with a larger ratio margin.
+
+set max_wire_length      600
+set slew_margin          50
+set cap_margin           30
+set antenna_ratio_margin 50

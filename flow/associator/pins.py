@@ -7,6 +7,7 @@ import re
 import odb
 
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
+ENGINE_MASTER = "pair_engine"
 
 # Vertical edges take met3 pins and horizontal edges met2 pins, each centred
 # on a routing track.
@@ -128,10 +129,43 @@ def place_pins(block):
     notch_horizontal += [block.findBTerm("point_valid"), block.findBTerm("point_ready")]
     place_run(block, notch_horizontal, "notch_horizontal", quadrant + CORNER_CLEARANCE, NOTCH_PITCH, quadrant)
 
+    # Engines' chains on the notch's horizontal edge
+    # Each engine's chains pass straight through to its scan pins, which lie
+    # at the east end of its north edge. Their ports stand on the edge right
+    # above those pins, so that no chain crosses the die: from the south
+    # edge's scan run, the ports of the easternmost engine were 3 mm away and
+    # failed setup in func mode (Associator Route, Run 2).
+    taken = [(quadrant + CORNER_CLEARANCE - SCAN_PITCH,
+              quadrant + CORNER_CLEARANCE + len(notch_horizontal) * NOTCH_PITCH)]
+    passed = set()
+    engines = [inst for inst in block.getInsts() if inst.getMaster().getName() == ENGINE_MASTER]
+    for engine in engines:
+        pairs = []
+        centres = []
+        for iterm in engine.getITerms():
+            found = re.fullmatch(r"scan_(in|out)\[(\d+)\]", iterm.getMTerm().getName())
+            if not found or iterm.getNet() is None:
+                continue
+            box = iterm.getBBox()
+            centres.append(microns(block, (box.xMin() + box.xMax()) / 2))
+            for bterm in iterm.getNet().getBTerms():
+                pairs.append(((int(found.group(2)), found.group(1) == "out"), bterm))
+        if not pairs:
+            raise RuntimeError(f"pins: {engine.getName()} has no scan ports at the top")
+        run = [bterm for _, bterm in sorted(pairs, key=lambda pair: pair[0])]
+        start = sum(centres) / len(centres) - (len(run) - 1) * SCAN_PITCH / 2
+        end = start + (len(run) - 1) * SCAN_PITCH
+        for low, high in taken:
+            if start < high + SCAN_PITCH and end > low - SCAN_PITCH:
+                raise RuntimeError(f"pins: scan ports of {engine.getName()} overlap another run")
+        taken.append((start, end))
+        place_run(block, run, "notch_horizontal", start, SCAN_PITCH, quadrant)
+        passed.update(bterm.getName() for bterm in run)
+
     # Scan and test on the south edge
     south = [block.findBTerm("scan_en"), block.findBTerm("test_mode")]
-    scan_in = by_bit(ports(block, r"scan_in\[\d+\]"))
-    scan_out = by_bit(ports(block, r"scan_out\[\d+\]"))
+    scan_in = [bterm for bterm in by_bit(ports(block, r"scan_in\[\d+\]")) if bterm.getName() not in passed]
+    scan_out = [bterm for bterm in by_bit(ports(block, r"scan_out\[\d+\]")) if bterm.getName() not in passed]
     for chain_in, chain_out in zip(scan_in, scan_out):
         south += [chain_in, chain_out]
     place_run(block, south, "south", SCAN_START, SCAN_PITCH, quadrant)

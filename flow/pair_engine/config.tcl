@@ -6,7 +6,13 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-set core_utilization  0.50
+# The pair matrix is wire-bound. At 0.50 (routed 61%) the global route
+# needed met2 to met4 almost whole, and the detailed router made the
+# matrix's nets three times their bounding boxes (Pair Engine Route, Run 5).
+# Its wire demand over the capacity that the detailed router can use was
+# about 83%, so the core is given about 1.4 times that area
+# (Pair Engine Route, Run 6, for this and the settings below).
+set core_utilization  0.36
 set tapcell_distance  14
 set min_routing_layer met1
 set max_routing_layer met4
@@ -24,15 +30,38 @@ set scan_max_length   1000
 # Placement
 # ----------------------------------------------------------------------------
 
-set place_density     0.62
-set setup_margin      0.0
+# The matrix packs to the target density whatever the core's size, and its
+# band overflowed the global route at 0.48 and at 0.44 in a taller core.
+# At 0.40 the cells spread nearly evenly and the overflow fell to a fifth.
+# Routability-driven placement at 0.45 inflated the matrix and lengthened
+# the wiring by 7% for less gain. Repair keeps 0.3 ns of setup margin for
+# the detailed router's detours.
+set place_density     0.40
+set setup_margin      0.3
 set hold_margin       0.05
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# The pair matrix is short of vertical tracks, so met2 and met4 keep most
-# of theirs. met1 is mostly taken by pins and rails, so its wires go to met3.
+# With 0.10 and less on met2 to met4 the global route fitted every net
+# along its shortest path, promised +0.004 ns, and the detailed route gave
+# -3.16 ns on the detours it had to make (Pair Engine Route, Run 5). These
+# adjustments leave the detailed router its pins and rails. The overflow
+# that remains over the matrix (about 800 of 250,000 edges) is left to the
+# detailed router, so that the global route's parasitics include the
+# detours instead of hiding them. Slew and capacitance keep 30% for the
+# longer routed wires.
 
-set route_adjustments {met1 0.5 met2 0.1 met3 0.1 met4 0.05}
+set route_adjustments {met1 0.55 met2 0.35 met3 0.15 met4 0.1}
+set route_allow_congestion 1
+# Repair routes each changed net again at once. With overflow left, the
+# router's 50 congestion iterations on each of those updates kept the
+# first repair pass running for 30 minutes without one finished iteration.
+set route_incremental_iterations 2
+# Antenna repair at global route routes its nets again with the overflow
+# above and took over 15 minutes a round; the detailed route's rounds
+# repair the engine instead, as they did for run 5 (99 diodes on 19 nets).
+set grt_antenna_iterations 0
+set slew_margin 30
+set cap_margin  30
 set antenna_ratio_margin 30

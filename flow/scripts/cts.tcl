@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/checks.tcl
 
-open_stage
+open_stage {ss tt ff}
 estimate_parasitics -placement
 if {[file exists $::env(DESIGN_DIR)/clock_tree.tcl]} {
   source $::env(DESIGN_DIR)/clock_tree.tcl
@@ -35,13 +35,36 @@ foreach {master_name pin_names} [design_setting cts_detached_pins {}] {
 # Clock gates are kept as they are and the tree is built through them. The
 # tree takes no non-default rule, because the global router otherwise drops
 # the rules net by net in one congestion round after another.
+# A design may bound the clusters of macros (hardened blocks and clock
+# gates, which the builder puts on the macro tree) and of registers, and
+# the wire between buffers on the trunk.
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-clock_tree_synthesis \
+set cts_options [list \
   -root_buf [design_setting cts_root_buffer sky130_fd_sc_hd__clkbuf_16] \
   -buf_list [design_setting cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}] \
   -sink_clustering_enable \
   -apply_ndr none \
-  -repair_clock_nets
+  -repair_clock_nets]
+foreach {setting option} {
+  cts_macro_cluster_size      -macro_clustering_size
+  cts_macro_cluster_diameter  -macro_clustering_max_diameter
+  cts_sink_cluster_size       -sink_clustering_size
+  cts_sink_cluster_diameter   -sink_clustering_max_diameter
+  cts_buffer_distance         -distance_between_buffers
+} {
+  set value [design_setting $setting ""]
+  if {$value ne ""} {
+    lappend cts_options $option $value
+  }
+}
+if {[design_setting cts_balance_levels 0]} {
+  lappend cts_options -balance_levels
+}
+if {[design_setting cts_obstruction_aware 0]} {
+  lappend cts_options -obstruction_aware
+}
+puts "clock_tree_synthesis $cts_options"
+clock_tree_synthesis {*}$cts_options
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -72,11 +95,17 @@ if {[llength $detached_pins] > 0} {
     if {$output eq "NULL" || [$output getNet] eq "NULL"} {
       continue
     }
+    # A leaf is reached at its buffer or at any of its registers' clock
+    # pins, since the joined pin's wire runs to the nearest point of the net.
+    set points [list [$inst getLocation]]
     foreach sink [[$output getNet] getITerms] {
       if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
-        lappend leaves [list [$output getNet] [[clock_source [$output getNet]] getName] {*}[$inst getLocation]]
-        break
+        set box [$sink getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
+    }
+    if {[llength $points] > 1} {
+      lappend leaves [list [$output getNet] [[clock_source [$output getNet]] getName] $points]
     }
   }
   foreach detached $detached_pins {
@@ -87,14 +116,17 @@ if {[llength $detached_pins] > 0} {
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-      lassign $leaf net leaf_source leaf_x leaf_y
+      lassign $leaf net leaf_source points
       if {$leaf_source ne $source} {
         continue
       }
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
+      foreach point $points {
+        lassign $point leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
       }
     }
     if {$best eq ""} {
@@ -105,6 +137,50 @@ if {[llength $detached_pins] > 0} {
     puts [format "clock pin %s/%s joined to %s at %.1f um" [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
   }
+}
+
+# Clock pins of hardened blocks
+# The builder puts the blocks and the clock gates on one macro tree, whose
+# leaves it clusters across the die. A design may give each block's clock
+# pin a buffer of its own just outside the block, so that one leaf does
+# not drive several blocks over millimetres of wire.
+set pin_buffer_cell [design_setting cts_pin_buffer_cell sky130_fd_sc_hd__clkbuf_8]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach {master_name pin_name} [design_setting cts_pin_buffers {}] {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    set pin [$iterm getBBox]
+    set body [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    # Out through the nearest edge, beyond the macro's halo
+    set clearance [expr {int(12 * $dbu)}]
+    set sides [list \
+      [list [expr {[$body yMax] - $y}] $x [expr {[$body yMax] + $clearance}]] \
+      [list [expr {$y - [$body yMin]}] $x [expr {[$body yMin] - $clearance}]] \
+      [list [expr {[$body xMax] - $x}] [expr {[$body xMax] + $clearance}] $y] \
+      [list [expr {$x - [$body xMin]}] [expr {[$body xMin] - $clearance}] $y]]
+    lassign [lindex [lsort -real -index 0 $sides] 0] distance bx by
+    set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
+    insert_buffer -buffer_cell $pin_buffer_cell -load_pins [get_pins [$inst getName]/$pin_name] \
+      -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
+      -buffer_name clkbuf_pin_$name -net_name clknet_pin_$name
+    puts [format "clock pin %s/%s behind its own buffer at (%.1f, %.1f) um" [$inst getName] $pin_name \
+      [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
+  }
+}
+
+# Long clock wires
+# The default length follows the slew limit of the slow corner, which lets
+# a leaf run for millimetres. A design may bound it so that the clock pins
+# meet sign-off's slew limit at typical.
+set clock_max_wire [design_setting clock_max_wire ""]
+if {$clock_max_wire ne ""} {
+  repair_clock_nets -max_wire_length $clock_max_wire
+} elseif {[llength $detached_pins] > 0} {
   repair_clock_nets
 }
 
@@ -119,7 +195,7 @@ report_stage 5_1_cts_tree
 report_clock_skew > $::env(REPORT_DIR)/5_1_cts_skew.rpt
 
 # Timing repair
-repair_design -slew_margin 10 -cap_margin 10
+repair_design {*}[repair_design_options]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin [design_setting setup_margin 0.0] -repair_tns 100
 repair_timing -hold -hold_margin [design_setting hold_margin 0.05] -allow_setup_violations \

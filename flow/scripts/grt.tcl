@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/checks.tcl
 
 set ::clock_tree_built 1
-open_stage
+open_stage {ss tt ff}
 set reports $::env(REPORT_DIR)
 
 # Layer adjustments
@@ -17,24 +17,45 @@ foreach {layer adjustment} [design_setting route_adjustments {met1 0.6 met2 0.45
 }
 
 # Global route
+# A design may let the global route end with overflow left to the detailed
+# router, where the adjustments above are set to what detailed routing
+# needs rather than to what the global router can fit. The overflow is
+# then reported, and the parasitics include the detours it forced.
+set route_congestion {}
+if {[design_setting route_allow_congestion 0]} {
+  set route_congestion -allow_congestion
+}
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_2_grt_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $reports/5_2_grt_congestion.rpt -verbose \
+  {*}$route_congestion
 estimate_parasitics -global_routing
 report_stage 5_2_grt_first
 
 # Repair on routed wires
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+# Each repaired net is routed again at once, and the router runs its
+# congestion iterations on every such update while any overflow is left.
+# With the overflow allowed above, that is a few iterations per update.
+global_route -start_incremental {*}$route_congestion \
+  -congestion_iterations [design_setting route_incremental_iterations 50]
+repair_design {*}[repair_design_options]
 repair_timing -setup -setup_margin [design_setting setup_margin 0.0] -repair_tns 100
 repair_timing -hold -hold_margin [design_setting hold_margin 0.05] -allow_setup_violations \
   -max_buffer_percent [design_setting hold_buffer_percent 20]
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_2_grt_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/5_2_grt_repair_congestion.rpt \
+  -congestion_iterations 100 {*}$route_congestion
 
 # Antennas
 # The ratio margin leaves room for the detailed router's longer wires,
 # so that a second detailed route is seldom needed.
-repair_antennas -iterations 5 -ratio_margin [design_setting antenna_ratio_margin 30]
+# Each of its rounds routes the nets with new diodes again. Where the
+# global route keeps overflow, those updates run for many minutes each, so
+# such a design repairs its antennas after detailed routing only
+# (grt_antenna_iterations 0).
+set antenna_iterations [design_setting grt_antenna_iterations 5]
+if {$antenna_iterations > 0} {
+  repair_antennas -iterations $antenna_iterations -ratio_margin [design_setting antenna_ratio_margin 30]
+}
 check_placement -verbose
 check_antennas -report_file $reports/5_2_grt_antenna.rpt
 

@@ -13,6 +13,18 @@ proc design_setting {name default} {
   return $default
 }
 
+# Options of repair_design: slew and capacitance margins, and a bound on
+# wire length where a design sets one, since long wires on a large die
+# break antenna rules faster than diodes can repair them.
+proc repair_design_options {} {
+  set options [list -slew_margin [design_setting slew_margin 10] -cap_margin [design_setting cap_margin 10]]
+  set length [design_setting max_wire_length ""]
+  if {$length ne ""} {
+    lappend options -max_wire_length $length
+  }
+  return $options
+}
+
 proc write_stage {} {
   write_db $::env(STAGE_OUT)
 }
@@ -21,6 +33,9 @@ proc write_stage {} {
 # Corners
 # ----------------------------------------------------------------------------
 # Setup is judged at ss with maximum wire RC, hold at ff with minimum RC.
+# The stages that repair hold load tt with nominal RC as well, since
+# sign-off found hold misses at tt that ff did not show (wire-dominated
+# clock skew).
 
 proc load_corners {{corners {ss ff}}} {
   define_corners {*}$corners
@@ -47,7 +62,7 @@ proc load_layer_rc {{corners {ss ff}}} {
     }
   }
   set_wire_rc -signal -layers {met2 met3}
-  set_wire_rc -clock  -layers {met3 met4}
+  set_wire_rc -clock  -layers [design_setting clock_rc_layers {met3 met4}]
 }
 
 # ----------------------------------------------------------------------------
@@ -74,7 +89,7 @@ proc report_stage {name} {
   puts "STAGE $name"
   puts [format "setup wns ss   %8.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts [format "setup tns ss   %8.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
-  puts [format "hold wns ff    %8.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts [format "hold wns       %8.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
   report_design_area
   puts "cells [llength [get_cells *]]"
 }

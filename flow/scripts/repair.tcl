@@ -27,8 +27,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Repair
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 global_route -start_incremental
-repair_clock_nets -max_wire_length [design_setting repair_clock_wire_length 300]
-repair_design -slew_margin 10 -cap_margin 10
+repair_clock_nets -max_wire_length [design_setting clock_max_wire 300]
+repair_design {*}[repair_design_options]
 repair_timing -setup -setup_margin [design_setting setup_margin 0.0] -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin [design_setting hold_margin 0.05] -allow_setup_violations \
   -max_buffer_percent [design_setting hold_buffer_percent 20]

@@ -16,11 +16,13 @@ detailed_route {*}$route_options
 
 # Antennas
 # Each repair places diodes and routes again, up to ROUTE_ANTENNA_ROUNDS
-# rounds.
+# rounds. A design may restrict the repair, to diodes alone for instance,
+# since jumpers move nets to other layers and reroute their neighbours.
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 set round 0
 while {[check_antennas -report_file $reports/5_3_route_antenna.rpt] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
-  repair_antennas -iterations 5 -ratio_margin [design_setting antenna_ratio_margin 30]
+  repair_antennas -iterations 5 -ratio_margin [design_setting antenna_ratio_margin 30] \
+    {*}[design_setting antenna_route_options {}]
   detailed_route {*}$route_options
   incr round
 }

@@ -17,6 +17,31 @@ if {$corner eq "abstract"} {
   set lef $views/$design.lef
   write_abstract_lef -bloat_occupied_layers $lef
 
+  # The bloated obstructions cover the bounding box of the shapes on each
+  # layer, which before routing is the core and after it almost the die.
+  # Each is widened to the whole outline, so that a level above built
+  # against an early abstract matches the routed one and routes nothing
+  # through the block's margins.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] \
+    [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set handle [open $lef r]
+  set text [read $handle]
+  close $handle
+  set start [string first "\n  OBS\n" $text]
+  if {$start < 0} {
+    error "views.tcl: $lef has no obstructions"
+  }
+  set obstructions [string range $text $start end]
+  set count [regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $obstructions $outline obstructions]
+  if {$count == 0} {
+    error "views.tcl: $lef has no obstruction rectangles"
+  }
+  set handle [open $lef w]
+  puts -nonewline $handle "[string range $text 0 [expr {$start - 1}]]$obstructions"
+  close $handle
+
   # The abstract carries no antenna data. Each input pin gets the gate area
   # that it drives inside the block, so that the level above can repair its
   # own nets into the block.

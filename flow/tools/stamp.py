@@ -4,8 +4,21 @@
 # ============================================================================
 import argparse
 import hashlib
+import os
 import pathlib
 import sys
+
+
+def stamp_name(path):
+    # Inputs under the build folder or the design's folder are recorded by
+    # their place there, so that a build folder made with a copy of the
+    # design's settings can be moved into place and keep its stamps.
+    text = str(path)
+    for variable in ("BUILD_DIR", "DESIGN_DIR"):
+        root = os.environ.get(variable, "").rstrip("/")
+        if root and (text == root or text.startswith(root + "/")):
+            return f"${variable}" + text[len(root):]
+    return text
 
 
 def main():
@@ -24,7 +37,7 @@ def main():
         if not path.is_file():
             sys.exit(f"stamp.py: missing input {path}")
         file_digest = hashlib.sha256(path.read_bytes()).hexdigest()
-        lines.append(f"{file_digest}  {path}")
+        lines.append(f"{file_digest}  {stamp_name(path)}")
     for line in lines:
         digest.update(line.encode() + b"\n")
     text = f"{digest.hexdigest()}\n" + "\n".join(lines) + "\n"
