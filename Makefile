@@ -5,7 +5,7 @@
 THREADS ?= 4
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 
-.PHONY: all test ci model-check sizes bench engine top views handoff signoff engine-final engine-early-views clean
+.PHONY: all test ci model-check sizes bench engine top views handoff signoff engine-early-views clean
 
 all: top
 
@@ -30,31 +30,29 @@ bench:
 # ----------------------------------------------------------------------------
 # The engine is built first; the top reads its abstract and timing views.
 
+# Repair on the routed layout touched about 3,000 nets of the engine and
+# 6,000 of the top, and the router did not finish them again in the time
+# of a full route, so both levels are filled as routed. Antenna diodes
+# placed after the top's detailed route moved enough cells to give the
+# router 36,000 violations to clear again, so the top keeps the diodes of
+# its global route.
+ENGINE_FLOW := $(FLOW) DESIGN=pair_engine ROUTE_REPAIR=0
+TOP_FLOW    := $(FLOW) DESIGN=associator ROUTE_REPAIR=0 ROUTE_ANTENNA_ROUNDS=0
+
 engine-%:
-	$(FLOW) DESIGN=pair_engine $*
+	$(ENGINE_FLOW) $*
 
 top-%:
-	$(FLOW) DESIGN=associator $*
+	$(TOP_FLOW) $*
 
-# Views after the engine's global route, which the top is built against
+# Views after the engine's clock tree, which the top is built against
 engine-early-views:
-	$(FLOW) DESIGN=pair_engine VIEW_SOURCE=5_2_grt VIEW_DIR=build/pair_engine/views_grt views
-
-# The engine's repair on the routed layout moved cells in the full pair
-# matrix and left 59,232 violations to route again, so it is filled as
-# routed until its core is taller.
-engine-final:
-	$(FLOW) DESIGN=pair_engine ROUTE_REPAIR=0 final
+	$(ENGINE_FLOW) VIEW_SOURCE=5_1_cts VIEW_DIR=build/pair_engine/views_cts views
 
 engine: engine-final engine-views engine-early-views
 
-# Antenna diodes placed after the top's detailed route moved enough cells to
-# give the router 36,000 violations to clear again, so the top keeps the
-# diodes of its global route and reports what is left. Its repair on the
-# routed layout touched 5,987 nets, whose incremental global route had not
-# ended after 30 minutes, so the top is filled as routed.
 top: engine
-	$(FLOW) DESIGN=associator ROUTE_ANTENNA_ROUNDS=0 ROUTE_REPAIR=0 final
+	$(TOP_FLOW) final
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -65,7 +63,7 @@ top: engine
 HANDOFF := build/handoff
 
 handoff: top
-	$(FLOW) DESIGN=associator VIEW_SOURCE=6_final views
+	$(TOP_FLOW) VIEW_SOURCE=6_final views
 	mkdir -p $(HANDOFF)
 	cp build/associator/6_final.gds $(HANDOFF)/associator.gds
 	cp build/associator/6_final.v $(HANDOFF)/associator.v

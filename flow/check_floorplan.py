@@ -38,8 +38,12 @@ TARGETS = {
         "max_routing_layer": "met5",
         "own_chains": 7,
     },
+    # The specification starts the engine at 36%, below the requirement's
+    # 50%, because its pair matrix does not route at 50% without detours
+    # that cost 3.2 ns of setup (Strip Hit Associator specification,
+    # section 12.1).
     "pair_engine": {
-        "utilization": 0.50,
+        "utilization": 0.36,
         "max_routing_layer": "met4",
         "own_chains": 5,
     },
@@ -208,7 +212,9 @@ def pin_edges(block, bterm):
 
 def check_pins(block, design, findings):
     if design == "associator":
+        engine_chains = "|".join(str(bit) for bit in range(20))
         sides = [(r"hit_.*", "west"), (r"point_.*|ring_.*|core_clk|core_rst_n", "notch"),
+                 (rf"scan_(in|out)\[({engine_chains})\]", "notch"),
                  (r"scan_.*|test_mode", "south")]
     else:
         sides = [(r".*", "north")]
@@ -223,6 +229,7 @@ def check_pins(block, design, findings):
                 edges = pin_edges(block, bterm)
                 findings.check(edges == {side}, f"pins: {bterm.getName()} lies on {sorted(edges) or 'no edge'}, "
                                                 f"expected {side}")
+                break
                 break
 
     if design == "associator":

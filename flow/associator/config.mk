@@ -14,9 +14,10 @@ RTL_FILES ?= $(shell $(PYTHON) $(FLOW_DIR)/tools/design_files.py $(DESIGN_JSON))
 # Macros
 # ----------------------------------------------------------------------------
 # The engine is a hardened partition and stays a black box in synthesis. The
-# top is built against the engine's views after its global route, so that
-# both levels can be built side by side, and its GDS takes the routed
-# engine's own. Sign-off and flat timing read the routed engine's views.
+# top is built against the engine's views after its clock tree, so that
+# both levels can be built side by side and the top need not follow each
+# later engine stage, and its GDS takes the routed engine's own. Sign-off
+# and flat timing read the routed engine's views.
 
 BLACKBOX_MODULES := pair_engine
 
@@ -24,7 +25,7 @@ SRAM_NAME    := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT     := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LEF     := $(BUILD_DIR)/macros/$(SRAM_NAME).lef
 SRAM_LIB     := $(BUILD_DIR)/macros/$(SRAM_NAME).lib
-ENGINE_VIEWS ?= build/pair_engine/views_grt
+ENGINE_VIEWS ?= build/pair_engine/views_cts
 ENGINE_GDS   ?= build/pair_engine/views/pair_engine.gds
 
 MACRO_LEFS      := $(SRAM_LEF) $(ENGINE_VIEWS)/pair_engine.lef

@@ -65,6 +65,13 @@ set cts_sink_cluster_size      12
 set cts_sink_cluster_diameter  40
 set cts_pin_buffers            {pair_engine core_clk}
 
+# At the global route 66 clock pins broke the 150 ps slew limit at tt, up to
+# 527 ps, on registers hung straight on trunk nets a millimetre long and on
+# leaves with an SRAM clock pin joined 500 um away. Sinks that far from
+# their driver get a buffer of their own (42 to 18 pins over on placement
+# parasitics, worst 0.36 to 0.19 ns).
+set cts_far_sink_span          200
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -149,9 +149,10 @@ def place_pins(block):
             box = iterm.getBBox()
             centres.append(microns(block, (box.xMin() + box.xMax()) / 2))
             for bterm in iterm.getNet().getBTerms():
-                pairs.append(((int(found.group(2)), found.group(1) == "out"), bterm))
+                pairs.append(((found.group(1) == "out", int(found.group(2))), bterm))
         if not pairs:
             raise RuntimeError(f"pins: {engine.getName()} has no scan ports at the top")
+        # Inputs, then outputs, as on the engine's own edge
         run = [bterm for _, bterm in sorted(pairs, key=lambda pair: pair[0])]
         start = sum(centres) / len(centres) - (len(run) - 1) * SCAN_PITCH / 2
         end = start + (len(run) - 1) * SCAN_PITCH

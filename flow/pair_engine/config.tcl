@@ -64,4 +64,10 @@ set route_incremental_iterations 2
 set grt_antenna_iterations 0
 set slew_margin 30
 set cap_margin  30
+
+# The extraction of the routed matrix gave its long nets 1.4 to 1.6 times
+# the capacitance that the global route estimated (a row register's output
+# 0.065 to 0.105 pF), and the path into a row gate's enable 2.3 ns more
+# delay. Repair at the global route counts that capacitance.
+set grt_capacitance_scale 1.5
 set antenna_ratio_margin 30

@@ -139,6 +139,95 @@ if {[llength $detached_pins] > 0} {
   }
 }
 
+# Whether a point lies inside the core's outline, which may be an L
+proc in_core {x y} {
+  set points {}
+  set corners [[[ord::get_db_block] getCoreAreaPolygon] getPoints]
+  for {set i 0} {$i < [$corners size]} {incr i} {
+    set point [$corners get $i]
+    lappend points [list [$point getX] [$point getY]]
+  }
+  set inside 0
+  set count [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x0 y0
+    lassign [lindex $points [expr {($i + 1) % $count}]] x1 y1
+    if {($y0 > $y) != ($y1 > $y) && $x < $x0 + double($x1 - $x0) * ($y - $y0) / ($y1 - $y0)} {
+      set inside [expr {!$inside}]
+    }
+  }
+  return $inside
+}
+
+# Far sinks behind a buffer of their own
+# The builder hangs some registers and joined pins straight on trunk nets
+# that span a millimetre, and their clock pins then see the trunk's slew.
+# On such a net each group of sinks away from the driver gets a buffer at
+# its centre.
+proc split_far_sinks {span diameter buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {$span * $dbu}]
+  set diameter [expr {$diameter * $dbu}]
+  set count 0
+  foreach driver [$block getInsts] {
+    if {![string match *clkbuf* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set output [$driver findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {max([$box dx], [$box dy]) <= $span} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [string match *clkbuf* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      lappend sinks [list $iterm [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    while {[llength $sinks] > 0} {
+      lassign [lindex $sinks 0] seed seed_x seed_y
+      set group {}
+      set rest {}
+      foreach sink $sinks {
+        lassign $sink iterm x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $diameter} {
+          lappend group $sink
+        } else {
+          lappend rest $sink
+        }
+      }
+      set sinks $rest
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach sink $group {
+        lassign $sink iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set centre_x [expr {$sum_x / [llength $group]}]
+      set centre_y [expr {$sum_y / [llength $group]}]
+      if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $diameter} {
+        continue
+      }
+      incr count
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+        -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
+        -buffer_name clkbuf_far_$count -net_name clknet_far_$count
+    }
+  }
+  puts "far sink groups behind their own buffers: $count"
+}
+
 # Clock pins of hardened blocks
 # The builder puts the blocks and the clock gates on one macro tree, whose
 # leaves it clusters across the die. A design may give each block's clock
@@ -156,14 +245,27 @@ foreach {master_name pin_name} [design_setting cts_pin_buffers {}] {
     set body [$inst getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    # Out through the nearest edge, beyond the macro's halo
+    # Out through the nearest edge that faces the core, beyond the macro's
+    # halo: a macro may stand against the core's edge.
     set clearance [expr {int(12 * $dbu)}]
     set sides [list \
       [list [expr {[$body yMax] - $y}] $x [expr {[$body yMax] + $clearance}]] \
       [list [expr {$y - [$body yMin]}] $x [expr {[$body yMin] - $clearance}]] \
       [list [expr {[$body xMax] - $x}] [expr {[$body xMax] + $clearance}] $y] \
       [list [expr {$x - [$body xMin]}] [expr {[$body xMin] - $clearance}] $y]]
-    lassign [lindex [lsort -real -index 0 $sides] 0] distance bx by
+    set bx ""
+    foreach side [lsort -real -index 0 $sides] {
+      lassign $side distance side_x side_y
+      if {[in_core $side_x $side_y]} {
+        set bx $side_x
+        set by $side_y
+        break
+      }
+    }
+    if {$bx eq ""} {
+      check_fail "no place in the core for the clock buffer of [$inst getName]/$pin_name"
+      continue
+    }
     set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
     insert_buffer -buffer_cell $pin_buffer_cell -load_pins [get_pins [$inst getName]/$pin_name] \
       -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
@@ -171,6 +273,12 @@ foreach {master_name pin_name} [design_setting cts_pin_buffers {}] {
     puts [format "clock pin %s/%s behind its own buffer at (%.1f, %.1f) um" [$inst getName] $pin_name \
       [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]]
   }
+}
+
+set far_span [design_setting cts_far_sink_span ""]
+if {$far_span ne ""} {
+  split_far_sinks $far_span [design_setting cts_sink_cluster_diameter 40] \
+    [design_setting cts_far_sink_buffer sky130_fd_sc_hd__clkbuf_8]
 }
 
 # Long clock wires

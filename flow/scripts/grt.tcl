@@ -9,6 +9,25 @@ set ::clock_tree_built 1
 open_stage {ss tt ff}
 set reports $::env(REPORT_DIR)
 
+# Wire capacitance
+# The layer values come from the extraction rules without neighbours. Where
+# the routing is dense, the extraction of the routed layout gives long nets
+# more capacitance than the global route's estimate, so a design may scale
+# it here for repair.
+set capacitance_scale [design_setting grt_capacitance_scale 1.0]
+if {$capacitance_scale != 1.0} {
+  foreach corner {ss tt ff} {
+    foreach setting $::layer_rc($corner) {
+      if {[lindex $setting 0] ne "-layer"} {
+        continue
+      }
+      set values [dict create {*}$setting]
+      set_layer_rc -corner $corner -layer [dict get $values -layer] -resistance [dict get $values -resistance] \
+        -capacitance [expr {[dict get $values -capacitance] * $capacitance_scale}]
+    }
+  }
+}
+
 # Layer adjustments
 # Lower layers lose more of their tracks to pins and rails, which keeps
 # congestion out of detailed routing.
