@@ -131,3 +131,53 @@ specification as it stands, and is listed in the table below.
 |      | against the limit of 2.0.      |          | for windows of fewer than four   |                                |
 |      |                                |          | hits (sections 2.2 and 2.3).     |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
+
+3. Floorplan after routing
+==========================
+
+The routed engine missed setup by 3.2 ns at its first start of 50%, so its
+start was lowered to 36% and the top's quadrant grew from 1,716 um to
+1,828 um. The changed floorplan was checked again with concrete cases, and
+the cases that failed are listed in the table below.
+
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| Case | Failing case                   | Severity | Fix                              | Covered by                     |
++======+================================+==========+==================================+================================+
+| F1   | The engine starts at 36%       | serious  | None within the requirement. At  | Runs pair_engine_route_5 to 7. |
+|      | against the requirement's 50%  |          | 50% the matrix routes only with  | The start is an open deviation |
+|      | in partitions (core 379.96 x   |          | detours that cost 3.2 ns of      | in the README until the        |
+|      | 1,153.28 um for 0.150 mm2 of   |          | setup. The 36% start and its     | requirement is agreed anew.    |
+|      | cells and taps).               |          | reason are in section 12.1.      |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| F2   | The outlines of both levels    | serious  | RTL freeze is declared again     | README, RTL freeze, and        |
+|      | and 40 scan ports changed      |          | with the new outlines (section   | specification, section 12.4.   |
+|      | after RTL freeze (die L from   |          | 12.4), which the late change     |                                |
+|      | 8.834 to 10.025 mm2).          |          | must keep.                       |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| F3   | The floorplan check expected   | serious  | The check expects the engines'   | CI steps floorplan_engine and  |
+|      | every scan port on the south   |          | chains on the notch and the      | floorplan_top.                 |
+|      | edge and a 50% engine, so CI   |          | engine at 36%.                   |                                |
+|      | failed at both levels (40 and  |          |                                  |                                |
+|      | 2 misses).                     |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| F4   | Both levels give the scan      | risk     | None yet. The engine uses about  | Flat timing in make signoff.   |
+|      | pass-through 50% of the period |          | 1 ns of its 5.95 ns, so flat     |                                |
+|      | outside their pins, so the     |          | timing closes with over 2 ns.    |                                |
+|      | 653 um from the notch to the   |          | The engine's scan ports should   |                                |
+|      | engine leaves the top no time  |          | get 60% outside at its next      |                                |
+|      | (6.96 ns against 6.25 ns at    |          | constraint change.               |                                |
+|      | ss on placement parasitics).   |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| F5   | The engines' scan ports face   | minor    | The integration notes give the   | Integration notes, section 5.  |
+|      | the serializer's quadrant, and |          | port runs and the channel that   |                                |
+|      | a chip-level wire to           |          | the serializer must leave.       |                                |
+|      | scan_in[15] must run 1,356 um  |          |                                  |                                |
+|      | along it.                      |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| F6   | Each run of ten scan ports     | minor    | Each run is ordered inputs       | Top floorplan of run           |
+|      | alternated inputs and outputs  |          | first, as the engine's edge.     | associator_route_3.            |
+|      | while the engine's pins are    |          |                                  |                                |
+|      | five inputs then five outputs, |          |                                  |                                |
+|      | so 10 wire pairs crossed per   |          |                                  |                                |
+|      | engine.                        |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+

@@ -87,6 +87,13 @@ core-clock chains and chain 26 its ring-clock chain. No chain crosses a
 clock domain or holds more than 1,000 flip-flops. The chain order is
 written by the flow next to each level's database.
 
+The ports of chains 0 to 19 stand on the notch's horizontal edge, right
+above each engine's scan pins, in four runs of ten (inputs, then outputs)
+about 429 um apart, from about 470 um east of the inner corner to the
+block's east edge. The chip's scan routing reaches them through the notch,
+so the serializer must leave a channel along that edge. The ports of chains
+20 to 26, ``scan_en`` and ``test_mode`` stand on the south edge.
+
 6. Late change
 ==============
 

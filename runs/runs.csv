@@ -15,3 +15,5 @@ pair_engine_route_4,pair_engine,5_3_route,0.004,0.000,0.027,0,145,190505,3114474
 associator_route_1,associator,5_2_grt,-0.173,-0.320,-0.032,0,,3999803,8a50900,2026-12-24
 pair_engine_route_5,pair_engine,6_final,-3.162,-87.31,-0.050,0,0,185651,8a50900,2026-12-24
 associator_route_2,associator,6_final,-0.920,-5.321,-0.173,0,0,,8c8eca3,2026-12-24
+pair_engine_route_6,pair_engine,5_3_route,-2.430,-33.42,-0.023,814,0,195979,0218a21,2026-12-24
+pair_engine_route_7,pair_engine,6_final,0.241,0.000,0.027,552,0,202175,60d5e95,2026-12-24
