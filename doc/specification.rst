@@ -662,30 +662,30 @@ South                met2           scan_en, test_mode, scan_in and
 ---------------------------
 
 The outlines follow from the synthesis areas by the rules of section 12.1
-and are fixed with the RTL. The engine's synthesis area is 0.150 mm2, so
-its core of 826 sites holds it at 48% and reaches 50% with its taps. The
-top's synthesis area, with the eight banks and the four engine outlines,
-is 3.792 mm2, which gives a quadrant of 1,716 um and 44.6% of the L core.
-The outlines and the utilization that each level reached are given in the
+and are fixed with the RTL. They were declared first with the engine at
+50% and declared again once the routed engine had shown that its matrix
+needs the lower start. The engine's synthesis area is 0.150 mm2, so its
+core of 826 sites holds it at 34% and reaches 36% with its taps. The top's
+synthesis area, with the eight banks and the four engine outlines, is
+4.313 mm2, which gives a quadrant of 1,828 um and 44.6% of the L core. The
+outlines and the utilization that each level reached are given in the
 table below.
 
 ============== ========================= ============================ ========== ==========
 Level          Die                       Core                         Start      Routed
 ============== ========================= ============================ ========== ==========
-pair_engine    389.16 x 829.60 um        379.96 x 818.72 um           50%        61.3%
-               (0.323 mm2)               at (4.60, 5.44) um,
-                                         0.311 mm2
-associator     L of 3,432 um a side,     the L inset by 10.12 um      44.6%      46.1%
-               quadrant 1,716 um         west and east, 10.88 um
-               (8.834 mm2)               south and north, 8.682 mm2
+pair_engine    389.16 x 1,164.16 um      379.96 x 1,153.28 um         36%        46.1%
+               (0.453 mm2)               at (4.60, 5.44) um,
+                                         0.438 mm2
+associator     L of 3,656 um a side,     the L inset by 10.12 um      44.6%      not yet
+               quadrant 1,828 um         west and east, 10.88 um                 routed
+               (10.025 mm2)              south and north, 9.869 mm2
 ============== ========================= ============================ ========== ==========
 
-The routed figures are those of ``flow/check_floorplan.py`` on each
-level's final database (cells, taps and macro outlines over the core,
-fillers left out), from runs ``pair_engine_route_5`` and
-``associator_route_2``. The engine gained 11 points from scan, repair and
-the clock tree, one more than the allowance, and its pair matrix is
-wire-bound at that density on four metals.
+The routed figure is that of ``flow/check_floorplan.py`` on the engine's
+final database (cells, taps and macro outlines over the core, fillers left
+out), from run ``pair_engine_route_7``. The engine gained 10 points from
+scan, repair and the clock tree.
 
 13. Power grid
 ==============

@@ -24,19 +24,19 @@ import pins  # noqa: E402
 #
 #   L = A (1 - t) / (u - t)        Q = sqrt(L / 3)
 #
-# The first synthesis of the top gave, with u = 0.44 and t = 0.46 / 28:
+# The synthesis of the top gives, with u = 0.44 and t = 0.46 / 28:
 #
 #   eight banks     8 x 683.10 x 416.54 um       2.2763 mm2
-#   four engines    4 x 389.16 x 1030.88 um      1.6047 mm2
-#   top cells       synthesis, before scan       0.2238 mm2
-#   A                                            4.1048 mm2
+#   four engines    4 x 389.16 x 1164.16 um      1.8122 mm2
+#   top cells       synthesis, before scan       0.2247 mm2
+#   A                                            4.3132 mm2
 #
-#   L = 4.1048 x 0.9836 / 0.4236                 9.531 mm2
-#   Q = sqrt(9.531 / 3)                          1783 um
+#   L = 4.3132 x 0.9836 / 0.4236                 10.015 mm2
+#   Q = sqrt(10.015 / 3)                         1827 um
 #
-# The quadrant is rounded up to a whole 4 um. The engine row must also fit
-# the east leg: four engines, three channels and the gap to the banks take
-# 4 x 389.16 + 4 x 40 = 1717 um of its 1784 um of core.
+# The quadrant is rounded up to a whole 4 um (1828 um). The engine row must
+# also fit the east leg: four engines, three channels and the gap to the
+# banks take 4 x 389.16 + 4 x 40 = 1717 um of its 1828 um of core.
 
 QUADRANT_STEP = 4.0
 

@@ -13,15 +13,15 @@ ROW_HEIGHT = 2.72
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The top places four engines side by side in a quadrant 1.7 mm wide, with
-# channels of up to 40 um, so each engine may be at most
+# The top places four engines side by side in a quadrant of about 1.7 to
+# 1.8 mm, with channels of up to 40 um, so each engine may be at most
 # (1700 - 3 * 40) / 4 = 395 um wide. The die is held at 389.16 um: 826 sites
 # (379.96 um) of core and 4.6 um on either side. The height follows from
 # the area.
 #
 # Taps of 0.46 um stand every 28 um along each row (14 um reach either
-# way), about 1.6% of the core. With synthesis cell area A and a target of
-# 50% for cells and taps, the core needs A / (0.50 - 0.016) of area.
+# way), about 1.6% of the core. With synthesis cell area A and a target u
+# for cells and taps, the core needs A / (u - 0.016) of area.
 
 CORE_SITES  = 826
 MARGIN_X    = 4.60
