@@ -7,6 +7,12 @@
 Associator Route, Run 3
 ==========================================
 
+.. image:: associator_route_3.png
+   :width: 300
+
+The picture shows the global route (banks blue, engines orange, cells
+green, buffers magenta).
+
 1. Run
 ======
 
@@ -73,8 +79,8 @@ rounds, leaving 67:
    [INFO GRT-0012] Found 67 antenna violations.
 
 The detailed route fell from 26,809 violations to about 2,000 in eight
-iterations of about four minutes each, and then by less than a tenth an
-iteration. Nine tenths of what remained were met1 and met2 shorts in one
+iterations of about four minutes each, and then more slowly. Nine tenths of what remained were met1 and met2
+shorts in one
 spot of 150 x 100 um just above the west half of the westmost engine,
 where the load buses of all four engines pass its pin field and the
 diodes and buffers of those nets crowd its edge.
@@ -90,9 +96,12 @@ gate area that it drives inside, and no diffusion, so every long load net
 of the top is repaired with diodes at the engine's edge. The fix is to
 protect each engine input inside the engine with a diode and to give the
 pin its diffusion area (``ANTENNADIFFAREA``) in the abstract, so that the
-top's nets into the engines need no diodes of their own. The detailed
-route was still running, at 1,992 violations after nine iterations, when
-these records were written.
+top's nets into the engines need no diodes of their own.
+
+The detailed route came down to 399 violations after 17 iterations. Its
+last iteration took 13 minutes on one of its eight threads, since every
+violation left lay in that spot, so the run was stopped with no routed
+database.
 
 4. Results
 ==========
@@ -107,4 +116,6 @@ Hold at global route        -0.032 ns (ff)  +0.086 ns
 Clock pins over 150 ps, tt  88 (routed)     10 (global route)
 Antenna faults after global 60              67
 route
+Detailed-route violations   0 (14 iter.)    399 (17 iter.,
+                                            stopped)
 =========================== =============== ===============
