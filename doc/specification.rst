@@ -709,5 +709,12 @@ clock pins and the band's registers). The engine's clock pin is reached
 earlier by the engine's own insertion delay, so that engine and top
 registers see the same arrival. The SRAM's view gives no insertion delay,
 so its two clock pins are joined to the register leaves nearest to them
-once the tree is built, and are clocked with the registers. ``ring_clk`` has a small tree of its own
-near the notch.
+once the tree is built, and are clocked with the registers. ``ring_clk``
+has a small tree of its own near the notch.
+
+The clock runs on met4 and met5 across the 3.7 mm die. Each engine's clock
+pin is driven by a buffer of its own just outside the engine, so that the
+four pins arrive within 0.22 ns with a sharp edge. Any group of sinks more
+than 200 um from its driver, such as a bank's clock pin joined to a leaf
+535 um away, gets a buffer of its own, which keeps the clock pins within
+the 150 ps slew limit at tt.
