@@ -716,5 +716,6 @@ The clock runs on met4 and met5 across the 3.7 mm die. Each engine's clock
 pin is driven by a buffer of its own just outside the engine, so that the
 four pins arrive within 0.22 ns with a sharp edge. Any group of sinks more
 than 200 um from its driver, such as a bank's clock pin joined to a leaf
-535 um away, gets a buffer of its own, which keeps the clock pins within
-the 150 ps slew limit at tt.
+535 um away, gets a buffer of its own. At the global route of run
+``associator_route_3`` that brought the clock pins over the 150 ps slew
+limit at tt from 66 to 10.
