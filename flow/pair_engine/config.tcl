@@ -27,6 +27,30 @@ set scan_chains       5
 set scan_max_length   1000
 
 # ----------------------------------------------------------------------------
+# Input protection
+# ----------------------------------------------------------------------------
+# The top's load buses pass all four engines' pin fields, and its antenna
+# repair, seeing gate area and no diffusion on the engines' inputs, put
+# 1,093 diodes into 150 x 100 um above the westmost engine, where the
+# detailed route could not finish (Associator Route, Run 3). Each data
+# input gets a diode beside its pin inside the engine, and the abstract
+# declares its diffusion area.
+set port_diode sky130_fd_sc_hd__diode_2
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The matrix's row registers sit behind one clock gate a row and spread over
+# 270 x 330 um. With the builder's leaf clusters their leaves spanned
+# 200 x 300 um and the clock pins saw up to 272 ps at tt against 150 ps
+# (Pair Engine Sign-off, Run 2). The engine takes the top's leaf clusters,
+# level balancing and buffers for far sink groups.
+set cts_balance_levels         1
+set cts_sink_cluster_size      12
+set cts_sink_cluster_diameter  40
+set cts_far_sink_span          200
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

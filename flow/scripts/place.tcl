@@ -17,6 +17,56 @@ if {[design_setting place_buffer_gain 0] > 0} {
 }
 buffer_ports {*}$port_sides -buffer_cell sky130_fd_sc_hd__buf_4
 
+# Input protection
+# A hardened block's abstract gives the level above no diffusion on its
+# inputs, so that level's antenna repair puts its own diodes on every long
+# net at the block's edge, where the pins stand closest. A design may
+# protect each data input inside the block with a diode beside its pin,
+# which the abstract then declares as the pin's diffusion area.
+proc insert_port_diodes {master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    check_fail "no diode master $master_name"
+    return
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+        || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $row_height)}]
+    incr count
+    set inst [odb::dbInst_create $block $master port_diode_$count]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "SIGNAL"} {
+        [$inst findITerm [$mterm getName]] connect $net
+      }
+    }
+  }
+  puts "input ports protected by a diode: $count"
+}
+set port_diode [design_setting port_diode ""]
+if {$port_diode ne ""} {
+  insert_port_diodes $port_diode
+}
+
 # Electrical repair
 repair_design -slew_margin 10 -cap_margin 10
 
