@@ -30,7 +30,9 @@ the repository by make and never edited by hand.
 View             Top                                 Partition
 ================ =================================== =========================
 Layout           GDS from the final database         GDS from its final database
-Abstract         LEF, pins on met2 and met3          LEF, pins met2, supply met4
+Abstract         LEF, pins on met2 and met3          LEF, pins met2, supply met4,
+                                                     antenna gate and diffusion
+                                                     areas on the inputs
 Timing           Liberty at ss, tt and ff            Liberty at ss, tt and ff
 Netlist          Verilog of the final database       Verilog of its final database
 Parasitics       SPEF at each corner                 SPEF at each corner

@@ -658,6 +658,15 @@ South                met2           scan_en, test_mode, scan_in and
                                     scan_out of the top's own chains
 ==================== ============== =========================================
 
+Each of the engine's data inputs has a protection diode
+(``sky130_fd_sc_hd__diode_2``) beside its pin inside the engine, and the
+engine's abstract gives every input pin the gate area and the diffusion
+area that its net reaches inside. The top's load buses pass the pin fields
+of all four engines; without diffusion on those pins the top's antenna
+repair placed its own diodes at the engines' edges, 1,093 of them in
+150 x 100 um above the westmost engine, where the detailed route could not
+finish (run ``associator_route_3``). The clock input has no diode.
+
 12.4 Outlines at RTL freeze
 ---------------------------
 

@@ -43,12 +43,15 @@ set port_diode sky130_fd_sc_hd__diode_2
 # The matrix's row registers sit behind one clock gate a row and spread over
 # 270 x 330 um. With the builder's leaf clusters their leaves spanned
 # 200 x 300 um and the clock pins saw up to 272 ps at tt against 150 ps
-# (Pair Engine Sign-off, Run 2). The engine takes the top's leaf clusters,
-# level balancing and buffers for far sink groups.
+# (Pair Engine Sign-off, Run 2). The engine takes the top's leaf clusters
+# and level balancing. The top's buffers for far sink groups gave 223 of the
+# matrix's sink groups an extra level behind their row and evaluation
+# gates, and the transfers from evaluation to row registers then missed
+# hold by 0.114 ns at the global route, which its repair could not mend;
+# without them hold stood at +0.041 ns (Pair Engine Route, Run 8).
 set cts_balance_levels         1
 set cts_sink_cluster_size      12
 set cts_sink_cluster_diameter  40
-set cts_far_sink_span          200
 
 # ----------------------------------------------------------------------------
 # Placement
