@@ -25,14 +25,38 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Repair
+# An ECO on routed wires mends what the extraction shows and nothing else:
+# the margins that placement and global route keep for the router's
+# detours are left out (eco_* settings, zero by default), and the clock
+# tree stays as it was routed.
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+remove_fillers
 global_route -start_incremental
-repair_clock_nets -max_wire_length [design_setting clock_max_wire 300]
-repair_design {*}[repair_design_options]
-repair_timing -setup -setup_margin [design_setting setup_margin 0.0] -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin [design_setting hold_margin 0.05] -allow_setup_violations \
+repair_design -slew_margin [design_setting eco_slew_margin 0] -cap_margin [design_setting eco_cap_margin 0]
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+}
+repair_timing -hold -hold_margin [design_setting eco_hold_margin 0.02] -allow_setup_violations \
   -max_buffer_percent [design_setting hold_buffer_percent 20]
+
+# Only new and resized cells move: every other cell is locked while the
+# placement is legalized, and gets its status back afterwards.
+set statuses {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    dict set statuses $name [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $statuses $name]} {
+    $inst setPlacementStatus [dict get $statuses $name]
+  }
+}
 check_placement -verbose
 
 # Wires of changed cells
