@@ -60,6 +60,9 @@ SRAM_TOP_OFFSET = 0.8
 SRAM_TOP_TOLERANCE = 0.1
 
 MACRO_HALO = 10.0
+# Height of the strip above each engine's halo that global placement leaves
+# to antenna diodes and pin buffers (um)
+ENGINE_PIN_STRIP = 40.0
 ENGINE_CHANNEL = 40.0
 MIN_ROW_WIDTH = 14.0
 
@@ -246,6 +249,25 @@ def block_notch(block, die, quadrant):
         odb.dbObstruction_create(block, tech.findLayer(name), corner, corner, side, side)
 
 
+def block_engine_pin_strips(block):
+    # Every long net into an engine ends at its pin field, and the global
+    # route's antenna repair puts its diodes beside those pins. With logic
+    # and buffers placed there as well, 1,180 diodes and the rest filled
+    # 65% of 150 x 100 um above an engine (Associator Route, Run 4), where
+    # the detailed route of run 3 could not finish. A strip above each
+    # engine's halo is kept free of global placement, so that the diodes
+    # and the pins' buffers have it to themselves.
+    halo = dbu(block, MACRO_HALO)
+    strip = dbu(block, ENGINE_PIN_STRIP)
+    for engine in block.getInsts():
+        if engine.getMaster().getName() != ENGINE_MASTER:
+            continue
+        box = engine.getBBox()
+        blockage = odb.dbBlockage_create(block, box.xMin() - halo, box.yMax() + halo,
+                                         box.xMax() + halo, box.yMax() + halo + strip)
+        blockage.setSoft()
+
+
 def block_engine_channels(block):
     # The placer fills narrow channels between macros with logic that has no
     # reason to be there, so the channels between engines are kept free of
@@ -269,6 +291,7 @@ def place_macros(design, block):
     place_engines(block, core, bank_places)
     block_notch(block, die, quadrant)
     block_engine_channels(block)
+    block_engine_pin_strips(block)
     design.evalTclString(f"cut_rows -halo_width_x {MACRO_HALO} -halo_width_y {MACRO_HALO} "
                          f"-row_min_width {MIN_ROW_WIDTH}")
 
