@@ -19,3 +19,4 @@ pair_engine_route_6,pair_engine,5_3_route,-2.430,-33.42,-0.023,814,0,195979,0218
 pair_engine_route_7,pair_engine,6_final,0.241,0.000,0.027,552,0,202175,60d5e95,2026-12-24
 associator_route_3,associator,5_3_route,-0.038,-0.038,0.086,0,399,4582198,60d5e95,2026-12-24
 associator_route_4,associator,5_2_grt,0.421,0.000,0.073,0,,4582464,044636b,2026-12-24
+pair_engine_route_8,pair_engine,6_final,0.308,0.000,0.020,822,0,202528,044636b,2026-12-24
