@@ -97,3 +97,8 @@ set max_wire_length      600
 set slew_margin          50
 set cap_margin           30
 set antenna_ratio_margin 50
+# The repair put about 1,120 diodes into the first 20 um above the westmost
+# and eastmost engines' halos, packed to 85 to 107% of the rows, while the
+# rest of the strip kept free for them stood empty (Associator Route, Run 5).
+# Each diode keeps one free site on its right.
+set antenna_diode_padding 1

@@ -71,7 +71,14 @@ global_route -end_incremental -congestion_report_file $reports/5_2_grt_repair_co
 # global route keeps overflow, those updates run for many minutes each, so
 # such a design repairs its antennas after detailed routing only
 # (grt_antenna_iterations 0).
+# A design may keep a free site beside each diode, so that diodes packed
+# beside a hardened block's pin field still leave the router room to reach
+# each of them.
 set antenna_iterations [design_setting grt_antenna_iterations 5]
+set diode_padding [design_setting antenna_diode_padding 0]
+if {$diode_padding > 0} {
+  set_placement_padding -masters sky130_fd_sc_hd__diode_2 -right $diode_padding
+}
 if {$antenna_iterations > 0} {
   repair_antennas -iterations $antenna_iterations -ratio_margin [design_setting antenna_ratio_margin 30]
 }
