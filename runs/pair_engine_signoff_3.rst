@@ -51,12 +51,19 @@ and its cause has not been traced.
 3. Next
 =======
 
-The gated subtrees need a bound on their clock wires, such as
-``repair_clock_nets -max_wire_length`` after the tree, weighed against
-the hold of the transfers from the evaluation to the row registers, which
-the buffers for far sink groups broke (``pair_engine_route_8``). The
-engine's views of route 8 are kept for the top in this build, since any
-change to the engine builds the top again.
+The placement estimate shows the tree far better than the routed layout:
+on the tree stage's database the worst clock pin saw 145 ps at tt and none
+was over 150 ps, where the extraction of the routed engine gives 336 ps
+and 252 pins over (the project's own count; sign-off counts 256). A trial
+of the tree stage with ``repair_clock_nets -max_wire_length 100`` after
+the builder inserted 849 buffers on 276 clock nets, raised the latest
+arrival at ss to 7.9 ns, left setup at -4.2 ns before the global route and
+still had 172 pins over 150 ps on the estimate, so a plain bound on clock
+wires is no fix. The gated subtrees need leaves bounded where the builder
+makes them, weighed against the hold of the transfers from the evaluation
+to the row registers, which the buffers for far sink groups broke
+(``pair_engine_route_8``). The engine's views of route 8 are kept for the
+top in this build, since any change to the engine builds the top again.
 
 4. Results
 ==========
