@@ -635,7 +635,11 @@ in R0, with their pins on the north edge and channels of just under 40 um.
 The band between them and the notch carries the load buses from the bend,
 the point buses to the merger at the inner corner and the cut fan-out.
 Groups are assigned to engine positions so that the longest read run, from
-a bank's read registers to its engine's pins, is the shortest.
+a bank's read registers to its engine's pins, is the shortest. A strip of
+40 um above each engine's 10 um halo is kept free of global placement for
+the antenna diodes of the nets into the engine's pins and for the pins'
+buffers, and each of those diodes keeps a free site beside it (runs
+``associator_route_4`` and ``associator_route_5``).
 
 12.3 Pins
 ---------
@@ -720,6 +724,12 @@ registers see the same arrival. The SRAM's view gives no insertion delay,
 so its two clock pins are joined to the register leaves nearest to them
 once the tree is built, and are clocked with the registers. ``ring_clk``
 has a small tree of its own near the notch.
+
+Inside the engine the tree's leaves are clusters of at most 12 sinks
+within 40 um, with the levels balanced across the matrix's row and column
+clock gates. The top's buffers for far sink groups are not used there:
+they put a row register one buffer behind the evaluation register that
+feeds it, and hold missed (run ``pair_engine_route_8``).
 
 The clock runs on met4 and met5 across the 3.7 mm die. Each engine's clock
 pin is driven by a buffer of its own just outside the engine, so that the
