@@ -687,7 +687,7 @@ table below.
 ============== ========================= ============================ ========== ==========
 Level          Die                       Core                         Start      Routed
 ============== ========================= ============================ ========== ==========
-pair_engine    389.16 x 1,164.16 um      379.96 x 1,153.28 um         36%        46.1%
+pair_engine    389.16 x 1,164.16 um      379.96 x 1,153.28 um         36%        46.2%
                (0.453 mm2)               at (4.60, 5.44) um,
                                          0.438 mm2
 associator     L of 3,656 um a side,     the L inset by 10.12 um      44.6%      not yet
@@ -697,7 +697,7 @@ associator     L of 3,656 um a side,     the L inset by 10.12 um      44.6%     
 
 The routed figure is that of ``flow/check_floorplan.py`` on the engine's
 final database (cells, taps and macro outlines over the core, fillers left
-out), from run ``pair_engine_route_7``. The engine gained 10 points from
+out), from run ``pair_engine_route_8``. The engine gained 10 points from
 scan, repair and the clock tree.
 
 13. Power grid
