@@ -25,14 +25,16 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Repair
-# An ECO on routed wires mends what the extraction shows and nothing else:
+# An ECO on routed wires mends what the extraction shows and little else:
 # the margins that placement and global route keep for the router's
-# detours are left out (eco_* settings, zero by default), and the clock
-# tree stays as it was routed.
+# detours are left out, and the clock tree stays as it was routed. Slew
+# and capacitance keep 10% (eco_* settings), since on the same routed
+# engine sign-off found six pins over the slew limit where OpenROAD found
+# one (Pair Engine Sign-off, Run 2).
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin [design_setting eco_slew_margin 0] -cap_margin [design_setting eco_cap_margin 0]
+repair_design -slew_margin [design_setting eco_slew_margin 10] -cap_margin [design_setting eco_cap_margin 10]
 if {[sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
 }
