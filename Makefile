@@ -30,14 +30,15 @@ bench:
 # ----------------------------------------------------------------------------
 # The engine is built first; the top reads its abstract and timing views.
 
-# Repair on the routed layout touched about 3,000 nets of the engine and
-# 6,000 of the top, and the router did not finish them again in the time
-# of a full route, so both levels are filled as routed. Antenna diodes
-# placed after the top's detailed route moved enough cells to give the
-# router 36,000 violations to clear again, so the top keeps the diodes of
-# its global route.
+# The engine is filled as routed: its sign-off finds no electrical or
+# slack miss on the routed layout (Pair Engine Sign-off, Run 3). The top
+# takes two antenna rounds after its detailed route, which left 147 nets
+# over the rule and one after the rounds, and then the ECO stage on its
+# routed wires for the slew, capacitance and hold misses that sign-off
+# found there (Associator Route, Run 5). The ECO keeps unchanged cells
+# where they are and routes only the nets it touched.
 ENGINE_FLOW := $(FLOW) DESIGN=pair_engine ROUTE_REPAIR=0
-TOP_FLOW    := $(FLOW) DESIGN=associator ROUTE_REPAIR=0 ROUTE_ANTENNA_ROUNDS=0
+TOP_FLOW    := $(FLOW) DESIGN=associator ROUTE_REPAIR=1 ROUTE_ANTENNA_ROUNDS=2
 
 engine-%:
 	$(ENGINE_FLOW) $*

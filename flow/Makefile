@@ -125,7 +125,7 @@ $(eval $(call stage_rule,4_place,$(BUILD_DIR)/4_2_scan.odb,$(FLOW_DIR)/scripts/p
 $(eval $(call stage_rule,5_1_cts,$(BUILD_DIR)/4_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS) $(wildcard $(DESIGN_DIR)/clock_tree.tcl)))
 $(eval $(call stage_rule,5_2_grt,$(BUILD_DIR)/5_1_cts.odb,$(FLOW_DIR)/scripts/grt.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 $(eval $(call stage_rule,5_3_route,$(BUILD_DIR)/5_2_grt.odb,$(FLOW_DIR)/scripts/route.tcl,$(ROUTE_RUN),$(TIMING_INPUTS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
-$(eval $(call stage_rule,5_4_repair,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(ROUTE_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(eval $(call stage_rule,5_4_repair,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(ROUTE_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 # ROUTE_REPAIR=0 fills the routed database as it stands
 ROUTE_REPAIR ?= 1
 FILL_INPUT   := $(if $(filter 1,$(ROUTE_REPAIR)),$(BUILD_DIR)/5_4_repair.odb,$(BUILD_DIR)/5_3_route.odb)

@@ -87,7 +87,21 @@ puts "repair touched [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $reports/5_4_repair_congestion.rpt
 
 # Detailed route of the changed nets
-detailed_route -output_drc $reports/5_4_repair_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+set route_options [list -output_drc $reports/5_4_repair_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+detailed_route {*}$route_options
+
+# Antennas
+# The changed nets are routed anew, and on the top 32 of them broke the
+# antenna rule after the first ECO (Associator Route, Run 5), so the ECO
+# takes the route stage's antenna rounds too.
+set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set round 0
+while {[check_antennas] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  repair_antennas -iterations 5 -ratio_margin [design_setting antenna_ratio_margin 30] \
+    {*}[design_setting antenna_route_options {}]
+  detailed_route {*}$route_options
+  incr round
+}
 set violations 0
 if {[file exists $reports/5_4_repair_drc.rpt]} {
   set handle [open $reports/5_4_repair_drc.rpt]
