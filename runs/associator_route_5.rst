@@ -93,3 +93,98 @@ test-mode reset bypass from ``core_rst_n``, which the flow times with
 ``test_mode`` free; sign-off holds ``test_mode`` low in func mode and
 times the bypass at the shift period in shift mode, and passed setup and
 recovery in both.
+
+ECO on the routed wires
+-----------------------
+
+The ECO stage (``flow/scripts/repair.tcl``) read the extraction of the
+route with its antenna rounds at three corners, repaired slew and
+capacitance with 10% margins, setup where the flow's own view missed, and
+hold with 0.02 ns, legalized only the new and resized cells and routed the
+nets it touched again:
+
+.. code-block:: text
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+   [INFO RSZ-0034] Found 238 slew violations.
+   [INFO RSZ-0039] Resized 129 instances.
+   [INFO RSZ-0038] Inserted 74 buffers in 205 nets.
+   [INFO RSZ-0032] Inserted 19 hold buffers.
+   repair touched 482 nets
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 32 net violations.
+
+The first attempt had no antenna round and left those 32 nets; the stage
+now takes the route's antenna rounds, which placed 105 diodes and left 2
+nets, with no routing violation. The whole stage took 16 minutes.
+
+The warning names a fault of the stage. The nets that repair makes anew
+have no extracted parasitics, and the session has no estimate to fall
+back on, so the resizer sized their drivers on the library's wire-load
+model. One such buffer, ``wire15088``, a ``clkbuf_1`` the ECO placed
+192 um from the bank's pin, drives ``u_bank4.u_sram/addr0[7]`` at 6.78 ns
+of slew at ss in the flow's final report. The stage needs a global-route
+estimate for the nets that it changes; that is the next run's fix.
+
+Sign-off
+--------
+
+The whole sign-off was run on the final database with its figures
+recorded, at the same time as ``make signoff`` ran both levels' sign-off
+and the project's checks in its own folder:
+
+.. code-block:: sh
+
+   signoff run signoff/associator.toml --out build/signoff_rec/associator -j 4 --record
+
+.. code-block:: text
+
+   SIGNOFF FAIL associator (not signed off): 25 passed; failed: slack;
+     open: antenna, clocks, electrical, levels
+   slack      pending/hold/*: nothing fails under the pending row
+   antenna    2 nets: net9241 on met5 at u_engine0/load_z[4] (ratio 9523.81, at most 7133.84),
+              net9341 on met3 at u_engine0/load_phi[2] (ratio 3921.52, at most 3130.28)
+   electrical slew/func/ss_100C_1v60: 856 pins over; worst u_bank4.u_sram/addr0[7] 6.777 ns
+   electrical capacitance/func/ss_100C_1v60: 4 pins over; worst wire15088/X 271.6 fF
+   clocks     port_skew/func/ss_100C_1v60/core_clk: 1.1976 ns (at most 0.5), 39 of 354
+   clocks     slew/func/tt_025C_1v80: 347.95 ps (at most 150), 54 of 5409 pins over
+
+Setup (+0.294 ns at ss) and hold (+0.018 ns) pass in both modes, and the
+slack check failed only on the hold row left in ``signoff/pending``, which
+was removed. DRC, LVS, the engine's abstract and layout, routing, drop,
+equivalence, gate-level simulation, bench, coverage and mutants pass. The
+``levels`` item stays open while the engine's own sign-off does.
+
+3. Next
+=======
+
+* The ECO stage needs a parasitic estimate for the nets it makes, so that
+  its buffers are sized on their wires (``wire15088`` and the 856 slew
+  pins).
+* The two nets into ``u_engine0`` that break the antenna rule run on met5
+  and met3 to the pin field; the engine inputs' gate area is 0.126 um2.
+* The port registers of the merger's queue are clocked 1.2 ns early at ss,
+  and 54 clock pins see over 150 ps at tt; the top's tree needs its own
+  run on this placement.
+
+4. Results
+==========
+
+=============================== =============== =================
+Figure                          Run 2           Run 5
+                                (old outline)
+=============================== =============== =================
+Quadrant                        1,716 um        1,828 um
+Global-route overflow           0               0
+Detailed-route violations       0               0
+Setup, ss, sign-off             -0.920 ns       +0.294 ns
+Hold, sign-off                  -0.173 ns       +0.018 ns
+Antenna nets, sign-off          229             2
+Slew pins over, ss              8,042           856
+Capacitance pins over, ss       7               4
+Clock pins over 150 ps, tt      88              54
+Port skew, ss                   0.840 ns        1.198 ns
+LVS                             2 edge faults   clean
+Power (estimate, typical SRAM)  130.5 mW        138.5 mW
+Checks passed                   23              25
+=============================== =============== =================
