@@ -340,8 +340,12 @@ def follow(net, limit=64):
     """The scan flop, output port or macro pin that a chain net reaches, through buffers."""
     # Repair buffers a chain net that also feeds logic and macros, so every
     # branch through a buffer or inverter is searched for the next scan
-    # input or port before a macro pin is taken.
-    return reached(net, ("flop", "port"), limit) or reached(net, ("macro",), limit)
+    # input first, then for a port, and last for a macro pin. A flop whose
+    # output is also a functional port reaches that port through fewer
+    # buffers than the next scan input once hold buffers stand on the scan
+    # path, as on the routed top's ring chain.
+    return (reached(net, ("flop",), limit) or reached(net, ("port",), limit)
+            or reached(net, ("macro",), limit))
 
 
 def clock_root(inst, limit=64):
