@@ -690,14 +690,15 @@ Level          Die                       Core                         Start     
 pair_engine    389.16 x 1,164.16 um      379.96 x 1,153.28 um         36%        46.2%
                (0.453 mm2)               at (4.60, 5.44) um,
                                          0.438 mm2
-associator     L of 3,656 um a side,     the L inset by 10.12 um      44.6%      not yet
-               quadrant 1,828 um         west and east, 10.88 um                 routed
+associator     L of 3,656 um a side,     the L inset by 10.12 um      44.6%      46.5%
+               quadrant 1,828 um         west and east, 10.88 um
                (10.025 mm2)              south and north, 9.869 mm2
 ============== ========================= ============================ ========== ==========
 
-The routed figure is that of ``flow/check_floorplan.py`` on the engine's
-final database (cells, taps and macro outlines over the core, fillers left
-out), from run ``pair_engine_route_8``. The engine gained 10 points from
+The routed figures are those of ``flow/check_floorplan.py`` on each
+level's final database (cells, taps and macro outlines over the core, the
+L at the top, fillers left out), from runs ``pair_engine_route_8`` and
+``associator_route_5``. The engine gained 10 points from
 scan, repair and the clock tree.
 
 13. Power grid
