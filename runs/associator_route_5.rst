@@ -155,6 +155,40 @@ was removed. DRC, LVS, the engine's abstract and layout, routing, drop,
 equivalence, gate-level simulation, bench, coverage and mutants pass. The
 ``levels`` item stays open while the engine's own sign-off does.
 
+make signoff
+------------
+
+``make THREADS=4 signoff`` ran on the same databases (both levels were up
+to date, so it ran ``signoff/run_all.sh`` alone) and ended with six steps
+passed and two failed in 57 minutes:
+
+.. code-block:: text
+
+   --- signoff_engine passed (609 s)        SIGNOFF OPEN pair_engine: open: clocks
+   --- signoff_top FAILED after 2152 s      SIGNOFF FAIL associator: 26 passed;
+                                             failed: slack (the hold row, since removed)
+   --- utilization_engine passed (3 s)      46.2% of the core
+   --- utilization_top passed (17 s)        46.5% of the L core
+   --- scan_engine passed (34 s)
+   --- scan_top passed (379 s)
+   --- xprop passed (32 s)
+   --- flat_timing FAILED after 167 s
+
+The step ``signoff_top`` read ``signoff/pending`` before its hold row was
+removed. The floorplan check ran after its tracer was fixed to follow a
+chain to the next scan input before any port: the first check of the
+final top had ended the ring chain at ``ring_out_data[0]``, which the
+chain's flop also drives through fewer buffers than the next scan input
+behind its hold buffers, and reported two misses; fixed, it finds 462
+flops from ``scan_in[26]`` to ``scan_out[26]``.
+
+Flat timing over both netlists, each engine copy with its own SPEF, gave
+setup +0.405 ns at ss (inside ``u_engine2``) and hold +0.020 ns at ff
+(inside ``u_engine1``), and failed on clock slew against the SDC's
+0.75 ns: 171 clock pins at ss and 60 at tt, worst the root of
+``ring_clk``, whose input net from the notch carries an antenna diode
+(``clkbuf_0_ring_clk/A`` 1.669 ns at ss).
+
 3. Next
 =======
 
@@ -166,6 +200,8 @@ equivalence, gate-level simulation, bench, coverage and mutants pass. The
 * The port registers of the merger's queue are clocked 1.2 ns early at ss,
   and 54 clock pins see over 150 ps at tt; the top's tree needs its own
   run on this placement.
+* ``ring_clk`` enters from the notch on a long net that its antenna diode
+  slows to 1.67 ns at ss before the root buffer: a buffer at the pin.
 
 4. Results
 ==========
