@@ -121,8 +121,8 @@ $(eval $(call stage_rule,2_floorplan,$(BUILD_DIR)/1_synth.v,$(FLOW_DIR)/scripts/
 $(eval $(call stage_rule,3_pdn,$(BUILD_DIR)/2_floorplan.odb,$(FLOW_DIR)/scripts/pdn.tcl,$(OPENROAD_RUN),$(DESIGN_HOOKS)))
 $(eval $(call stage_rule,4_1_global_place,$(BUILD_DIR)/3_pdn.odb,$(FLOW_DIR)/scripts/global_place.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 $(eval $(call stage_rule,4_2_scan,$(BUILD_DIR)/4_1_global_place.odb,$(FLOW_DIR)/scripts/scan.py,$(PYTHON_RUN),))
-$(eval $(call stage_rule,4_place,$(BUILD_DIR)/4_2_scan.odb,$(FLOW_DIR)/scripts/place.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
-$(eval $(call stage_rule,5_1_cts,$(BUILD_DIR)/4_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS) $(wildcard $(DESIGN_DIR)/clock_tree.tcl)))
+$(eval $(call stage_rule,4_place,$(BUILD_DIR)/4_2_scan.odb,$(FLOW_DIR)/scripts/place.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/geometry.tcl))
+$(eval $(call stage_rule,5_1_cts,$(BUILD_DIR)/4_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/geometry.tcl $(wildcard $(DESIGN_DIR)/clock_tree.tcl)))
 $(eval $(call stage_rule,5_2_grt,$(BUILD_DIR)/5_1_cts.odb,$(FLOW_DIR)/scripts/grt.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 $(eval $(call stage_rule,5_3_route,$(BUILD_DIR)/5_2_grt.odb,$(FLOW_DIR)/scripts/route.tcl,$(ROUTE_RUN),$(TIMING_INPUTS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 $(eval $(call stage_rule,5_4_repair,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(ROUTE_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))

@@ -52,6 +52,27 @@ set port_diode sky130_fd_sc_hd__diode_2
 set cts_balance_levels         1
 set cts_sink_cluster_size      12
 set cts_sink_cluster_diameter  40
+# The builder left 65 of its 99 level buffers and 68 of 157 subtree
+# buffers over 50 um from the middle of their loads, up to 466 um; a leaf
+# under a column gate stood 280 um from its six registers and drove them
+# with 0.307 ns of slew through 0.179 pF at tt (Pair Engine Sign-off,
+# Run 3). Tree buffers further than 20 um from the middle of their loads are
+# moved there.
+set cts_relocate_distance      20
+# Clock wires are taken at twice the capacitance of the extraction rules
+# without neighbours, the lower end of what the extraction of run 8 gave
+# its clock leaves against placement (see cts.tcl).
+set cts_wire_capacitance_scale 2.0
+# The two output registers that the builder hung on level-two nets, early
+# by 0.48 ns at ss, get a buffer each (see cts.tcl).
+set cts_trunk_register_buffer  sky130_fd_sc_hd__clkbuf_8
+# With the leaf buffers moved, leaves under the loader's and sorter's gates
+# still spread 10 to 16 registers over up to 90 x 315 um, and the worst
+# clock pin read 119 ps at tt on placement parasitics, where run 8 read
+# 150 ps and sign-off 343 ps on its extraction (Pair Engine Route, Run 9).
+# Leaves wider than 120 um (half perimeter) are split among copies of their
+# buffer.
+set cts_leaf_span              120
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -4,8 +4,37 @@
 
 source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/checks.tcl
+source $::env(FLOW_DIR)/scripts/geometry.tcl
 
 open_stage {ss tt ff}
+
+# Clock wire capacitance
+# The layer values come from the extraction rules without neighbours. On
+# the routed engine the extraction gave clock leaves 2.0 to 2.7 times the
+# wire capacitance that placement estimated for them (5.2 times on a leaf
+# whose buffer stood 280 um away), and its clock pins up to 1.9 to 2.6 times
+# the slew (Pair Engine Route, Run 8 against Pair Engine Sign-off, Run 3).
+# A design may scale the clock wires' capacitance, so that the tree is
+# built and repaired for the load that the routed layout gives.
+set clock_scale [design_setting cts_wire_capacitance_scale 1.0]
+if {$clock_scale != 1.0} {
+  foreach corner {ss tt ff} {
+    set resistances {}
+    set capacitances {}
+    foreach setting $::layer_rc($corner) {
+      set values [dict create {*}$setting]
+      if {[dict exists $values -layer]
+          && [dict get $values -layer] in [design_setting clock_rc_layers {met3 met4}]} {
+        lappend resistances [dict get $values -resistance]
+        lappend capacitances [dict get $values -capacitance]
+      }
+    }
+    set resistance [expr {[tcl::mathop::+ {*}$resistances] / [llength $resistances]}]
+    set capacitance [expr {[tcl::mathop::+ {*}$capacitances] / [llength $capacitances] * $clock_scale}]
+    set_wire_rc -clock -corner $corner -resistance $resistance -capacitance $capacitance
+    puts [format "clock wires at %s: %.4g kohm/um, %.4g pF/um" $corner $resistance $capacitance]
+  }
+}
 estimate_parasitics -placement
 if {[file exists $::env(DESIGN_DIR)/clock_tree.tcl]} {
   source $::env(DESIGN_DIR)/clock_tree.tcl
@@ -65,6 +94,289 @@ if {[design_setting cts_obstruction_aware 0]} {
 }
 puts "clock_tree_synthesis $cts_options"
 clock_tree_synthesis {*}$cts_options
+
+# Leaf buffers over their loads
+# The builder leaves many of the buffers that balance levels across the
+# clock gates, and some of a gated subtree's own, where their parent
+# stands: in the engine 65 of 99 level buffers and 68 of 157 subtree
+# buffers were over 50 um from the mean position of their loads, up to
+# 466 um, so that a leaf drove its registers through 300 um of wire, and at
+# the top 110 of 184 level buffers were, up to 1.7 mm (Pair Engine
+# Sign-off, Run 3; Associator Route, Run 5). A design may move each leaf
+# buffer (one that drives no tree buffer) to the middle of its loads' pins
+# when it stands further away than a bound, with the builder's dummy loads
+# on its net, and a root buffer driven by a port beside the port. Moving
+# the inner buffers as well put a gated subtree's root 300 um from its
+# clock gate, whose output then drove 0.14 pF with 0.64 ns of slew at ss,
+# and the clock gating checks missed by 5.6 ns before repair at the global route
+# (Pair Engine Route, Run 9).
+proc tree_buffer {inst} {
+  expr {[string match *clkbuf* [[$inst getMaster] getName]]
+        && ([string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]])}
+}
+
+proc pin_centre {object} {
+  set box [$object getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc middle {values} {
+  expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}
+}
+
+proc relocate_clock_buffers {bound} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bound [expr {$bound * $dbu}]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[tree_buffer $inst]} {
+      lappend buffers $inst
+    }
+  }
+  # Depth below the nearest driver that is no tree buffer
+  set depth {}
+  foreach inst $buffers {
+    set level 0
+    set driver $inst
+    while {1} {
+      set net [[$driver findITerm A] getNet]
+      set next ""
+      if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal] && [tree_buffer [$iterm getInst]]} {
+            set next [$iterm getInst]
+          }
+        }
+      }
+      if {$next eq "" || $level > 100} {
+        break
+      }
+      set driver $next
+      incr level
+    }
+    lappend depth [list $inst $level]
+  }
+  set moved 0
+  set distances {}
+  foreach entry [lsort -integer -decreasing -index 1 $depth] {
+    set inst [lindex $entry 0]
+    set output [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set dummies {}
+    if {[llength [$input getBTerms]] > 0} {
+      lassign [pin_centre [lindex [$input getBTerms] 0]] x y
+      set core [$block getCoreArea]
+      set x [expr {min(max($x, [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+      set y [expr {min(max($y, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+      lappend xs $x
+      lappend ys $y
+    } else {
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[string match clkload* [[$iterm getInst] getName]]} {
+          lappend dummies [$iterm getInst]
+          continue
+        }
+        if {[tree_buffer [$iterm getInst]]} {
+          set xs {}
+          break
+        }
+        lassign [pin_centre $iterm] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    set target_x [expr {[middle $xs] - [$master getWidth] / 2}]
+    set target_y [expr {[middle $ys] - [$master getHeight] / 2}]
+    lassign [pin_centre [$inst findITerm X]] x y
+    set distance [expr {abs([middle $xs] - $x) + abs([middle $ys] - $y)}]
+    if {$distance <= $bound || ![in_core [middle $xs] [middle $ys]]} {
+      continue
+    }
+    $inst setLocation $target_x $target_y
+    foreach dummy $dummies {
+      $dummy setLocation $target_x $target_y
+    }
+    incr moved
+    lappend distances [expr {$distance / double($dbu)}]
+  }
+  set longest [expr {[llength $distances] ? [tcl::mathfunc::max {*}$distances] : 0}]
+  puts [format "leaf and root clock buffers moved over their loads: %d of %d, furthest %.1f um" \
+    $moved [llength $buffers] $longest]
+}
+
+set relocate_bound [design_setting cts_relocate_distance ""]
+if {$relocate_bound ne ""} {
+  relocate_clock_buffers $relocate_bound
+}
+
+# Wide leaves split among copies of their buffer
+# The builder's leaf clusters do not reach into the gated subtrees: leaves
+# under the loader's and sorter's gates drove 10 to 16 registers spread over
+# up to 90 x 315 um even with their buffer in the middle (Pair Engine
+# Route, Run 9). A design may bound a leaf's span (half the perimeter of
+# its loads' box): a wider leaf is cut in two across its longer side, again
+# until each part fits, and each part after the first gets a copy of the
+# leaf buffer in its middle, driven from the same net. The registers keep
+# their number of levels, unlike behind a buffer of their own, which
+# cost 0.114 ns of hold in the engine (Pair Engine Route, Run 8).
+proc split_groups {sinks span} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span || [llength $sinks] < 4} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [split_groups [lrange $sorted $half end] $span]
+}
+
+proc split_wide_leaves {span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {$span * $dbu}]
+  set leaves 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![tree_buffer $inst]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [llength [$input getBTerms]] > 0} {
+      continue
+    }
+    set sinks {}
+    set leaf 1
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      if {[tree_buffer [$iterm getInst]]} {
+        set leaf 0
+        break
+      }
+      lappend sinks [list $iterm {*}[pin_centre $iterm]]
+    }
+    if {!$leaf || [llength $sinks] < 4} {
+      continue
+    }
+    set groups [split_groups $sinks $span]
+    if {[llength $groups] < 2} {
+      continue
+    }
+    incr leaves
+    set master [$inst getMaster]
+    set part 0
+    foreach group $groups {
+      set xs {}
+      set ys {}
+      foreach sink $group {
+        lappend xs [lindex $sink 1]
+        lappend ys [lindex $sink 2]
+      }
+      set x [expr {[middle $xs] - [$master getWidth] / 2}]
+      set y [expr {[middle $ys] - [$master getHeight] / 2}]
+      if {$part == 0} {
+        $inst setLocation $x $y
+        incr part
+        continue
+      }
+      set name [$inst getName]_split_$part
+      set copy [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block [$output getName]_split_$part]
+      $net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr part
+      incr copies
+    }
+  }
+  puts "wide clock leaves split: $leaves, buffer copies $copies"
+}
+
+set leaf_span [design_setting cts_leaf_span ""]
+if {$leaf_span ne ""} {
+  split_wide_leaves $leaf_span
+}
+
+# Registers on trunk nets
+# The builder hung two output registers of the engine straight on level-two
+# nets, and they were clocked 0.48 ns before the mean of the port registers
+# at ss against 0.3 ns (Pair Engine Sign-off, Run 3). A design may give each
+# register on a net that also drives tree buffers a buffer of its own
+# beside it, one level closer to the leaves' depth.
+proc buffer_trunk_registers {buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![tree_buffer $inst]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set trunk 0
+    set registers {}
+    foreach iterm [$output getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      if {[tree_buffer $sink]} {
+        set trunk 1
+      } elseif {[[$sink getMaster] isSequential] && ![string match *dlclkp* [[$sink getMaster] getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {!$trunk} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [pin_centre $iterm] x y
+      incr count
+      insert_buffer -buffer_cell $buffer_cell \
+        -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clkbuf_trunk_$count -net_name clknet_trunk_$count
+    }
+  }
+  puts "registers on trunk nets behind a buffer of their own: $count"
+}
+
+set trunk_buffer [design_setting cts_trunk_register_buffer ""]
+if {$trunk_buffer ne ""} {
+  buffer_trunk_registers $trunk_buffer
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 
@@ -137,26 +449,6 @@ if {[llength $detached_pins] > 0} {
     puts [format "clock pin %s/%s joined to %s at %.1f um" [[$iterm getInst] getName] \
       [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
   }
-}
-
-# Whether a point lies inside the core's outline, which may be an L
-proc in_core {x y} {
-  set points {}
-  set corners [[[ord::get_db_block] getCoreAreaPolygon] getPoints]
-  for {set i 0} {$i < [$corners size]} {incr i} {
-    set point [$corners get $i]
-    lappend points [list [$point getX] [$point getY]]
-  }
-  set inside 0
-  set count [llength $points]
-  for {set i 0} {$i < $count} {incr i} {
-    lassign [lindex $points $i] x0 y0
-    lassign [lindex $points [expr {($i + 1) % $count}]] x1 y1
-    if {($y0 > $y) != ($y1 > $y) && $x < $x0 + double($x1 - $x0) * ($y - $y0) / ($y1 - $y0)} {
-      set inside [expr {!$inside}]
-    }
-  }
-  return $inside
 }
 
 # Far sinks behind a buffer of their own
@@ -241,31 +533,13 @@ foreach {master_name pin_name} [design_setting cts_pin_buffers {}] {
       continue
     }
     set iterm [$inst findITerm $pin_name]
-    set pin [$iterm getBBox]
-    set body [$inst getBBox]
-    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    # Out through the nearest edge that faces the core, beyond the macro's
-    # halo: a macro may stand against the core's edge.
     set clearance [expr {int(12 * $dbu)}]
-    set sides [list \
-      [list [expr {[$body yMax] - $y}] $x [expr {[$body yMax] + $clearance}]] \
-      [list [expr {$y - [$body yMin]}] $x [expr {[$body yMin] - $clearance}]] \
-      [list [expr {[$body xMax] - $x}] [expr {[$body xMax] + $clearance}] $y] \
-      [list [expr {$x - [$body xMin]}] [expr {[$body xMin] - $clearance}] $y]]
-    set bx ""
-    foreach side [lsort -real -index 0 $sides] {
-      lassign $side distance side_x side_y
-      if {[in_core $side_x $side_y]} {
-        set bx $side_x
-        set by $side_y
-        break
-      }
-    }
-    if {$bx eq ""} {
+    set point [beside_pin $inst $iterm $clearance]
+    if {$point eq ""} {
       check_fail "no place in the core for the clock buffer of [$inst getName]/$pin_name"
       continue
     }
+    lassign $point bx by
     set name [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]
     insert_buffer -buffer_cell $pin_buffer_cell -load_pins [get_pins [$inst getName]/$pin_name] \
       -location [list [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}]] \
@@ -290,6 +564,132 @@ if {$clock_max_wire ne ""} {
   repair_clock_nets -max_wire_length $clock_max_wire
 } elseif {[llength $detached_pins] > 0} {
   repair_clock_nets
+}
+
+# Gated subtrees balanced by delay
+# The builder drives the clock gates from the macro tree and balances
+# their subtrees against the registers' tree only coarsely: at the top the
+# merger's queue registers behind their gates were clocked 1.2 ns before
+# the mean of the port registers at ss (Associator Route, Run 5). A design
+# may give each clock gate whose registers arrive on average earlier than
+# all registers' mean by more than a tolerance a chain of buffers ahead of
+# its clock pin. The delay of one stage is measured on the first gate.
+proc clock_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    dict set arrivals [$inst getName] [list $pin [get_property $pin arrival_max_rise]]
+  }
+  return $arrivals
+}
+
+proc gate_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      set master [[$sink getMaster] getName]
+      if {[string match *clkbuf* $master] || [string match *clkinv* $master]} {
+        set output [$sink findITerm Y]
+        if {$output eq "NULL"} {
+          set output [$sink findITerm X]
+        }
+        if {$output ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[[$sink getMaster] isSequential] && ![string match *dlclkp* $master]} {
+        lappend registers [$sink getName]
+      }
+    }
+  }
+  return $registers
+}
+
+proc balance_gated_subtrees {tolerance buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set arrivals [clock_arrivals]
+  set gates {}
+  set all {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *dlclkp* $master]} {
+      lappend gates $inst
+    } elseif {[[$inst getMaster] isSequential] && [dict exists $arrivals [$inst getName]]} {
+      lappend all [lindex [dict get $arrivals [$inst getName]] 1]
+    }
+  }
+  if {[llength $all] == 0} {
+    check_fail "no register arrivals for the gated subtrees"
+    return
+  }
+  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  set early {}
+  foreach gate $gates {
+    set times {}
+    foreach name [gate_registers $gate] {
+      if {[dict exists $arrivals $name]} {
+        lappend times [lindex [dict get $arrivals $name] 1]
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set gap [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    if {$gap > $tolerance} {
+      lappend early [list $gate $gap]
+    }
+  }
+  set stage_delay ""
+  set count 0
+  foreach entry [lsort -real -decreasing -index 1 $early] {
+    lassign $entry gate gap
+    set pin [lindex [dict get $arrivals [$gate getName]] 0]
+    lassign [pin_centre [$gate findITerm CLK]] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set inserted 0
+    if {$stage_delay eq ""} {
+      set before [get_property $pin arrival_max_rise]
+      incr count
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
+        -buffer_name clkbuf_gate_delay_$count -net_name clknet_gate_delay_$count
+      incr inserted
+      estimate_parasitics -placement
+      set stage_delay [expr {[get_property $pin arrival_max_rise] - $before}]
+      puts [format "gated subtree delay: one %s stage adds %.3f ns at the gate" $buffer_cell $stage_delay]
+      if {$stage_delay <= 0.01} {
+        check_fail "a delay stage ahead of a clock gate added no delay"
+        return
+      }
+      set stages [expr {max(0, int(round($gap / $stage_delay)) - 1)}]
+    } else {
+      set stages [expr {int(round($gap / $stage_delay))}]
+    }
+    for {set i 0} {$i < min($stages, 8)} {incr i} {
+      incr count
+      incr inserted
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
+        -buffer_name clkbuf_gate_delay_$count -net_name clknet_gate_delay_$count
+    }
+    puts [format "clock gate %s: registers %.3f ns before the mean, %d stages" [$gate getName] $gap $inserted]
+  }
+  estimate_parasitics -placement
+  puts "clock gates delayed: [llength $early], stages $count"
+}
+
+set gated_tolerance [design_setting cts_gated_tolerance ""]
+if {$gated_tolerance ne ""} {
+  balance_gated_subtrees $gated_tolerance [design_setting cts_gated_delay_buffer sky130_fd_sc_hd__clkbuf_4]
 }
 
 # Port budgets on the built tree
