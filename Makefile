@@ -30,14 +30,15 @@ bench:
 # ----------------------------------------------------------------------------
 # The engine is built first; the top reads its abstract and timing views.
 
-# The engine is filled as routed: its sign-off finds no electrical or
-# slack miss on the routed layout (Pair Engine Sign-off, Run 3). The top
-# takes two antenna rounds after its detailed route, which left 147 nets
-# over the rule and one after the rounds, and then the ECO stage on its
-# routed wires for the slew, capacitance and hold misses that sign-off
+# Both levels take the ECO stage on their routed wires. The engine's
+# sign-off of its route 9 found 8 pins 0.05 ns over the slew limit, one
+# over its capacitance limit and one hold miss of 3 ps at ff (Pair Engine
+# Sign-off, Run 4). The top takes two antenna rounds after its detailed
+# route, which left 147 nets over the rule and one after the rounds, and
+# then the ECO for the slew, capacitance and hold misses that sign-off
 # found there (Associator Route, Run 5). The ECO keeps unchanged cells
 # where they are and routes only the nets it touched.
-ENGINE_FLOW := $(FLOW) DESIGN=pair_engine ROUTE_REPAIR=0
+ENGINE_FLOW := $(FLOW) DESIGN=pair_engine ROUTE_REPAIR=1
 TOP_FLOW    := $(FLOW) DESIGN=associator ROUTE_REPAIR=1 ROUTE_ANTENNA_ROUNDS=2
 
 engine-%:

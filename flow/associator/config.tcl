@@ -64,6 +64,23 @@ set cts_balance_levels         1
 set cts_sink_cluster_size      12
 set cts_sink_cluster_diameter  40
 set cts_pin_buffers            {pair_engine core_clk}
+# The builder left 110 of its 184 level buffers over 50 um from their
+# loads, up to 1.7 mm (Associator Route, Run 5): tree buffers further than
+# 20 um from their loads' middle are moved there.
+set cts_relocate_distance      20
+# The engine's doubled clock wire capacitance is not taken. With it, and
+# with the ring's gate delayed against the core clock's registers by a
+# fault since mended, the top's tree stage placed 2,138 hold buffers and
+# setup stood at -2.658 ns after its repair (Associator Route, Run 6).
+# Registers hung on trunk nets get a buffer each, as in the engine.
+set cts_trunk_register_buffer  sky130_fd_sc_hd__clkbuf_8
+# Leaves wider than 120 um (half perimeter) are split among copies of their
+# buffer, as in the engine.
+set cts_leaf_span              120
+# Clock gates whose registers arrive over 0.25 ns before the mean of all
+# registers of their clock at ss get buffers ahead of their clock pin (see cts.tcl); the
+# merger's queue registers were 1.2 ns early (Associator Route, Run 5).
+set cts_gated_tolerance        0.25
 
 # At the global route 66 clock pins broke the 150 ps slew limit at tt, up to
 # 527 ps, on registers hung straight on trunk nets a millimetre long and on
@@ -102,3 +119,13 @@ set antenna_ratio_margin 50
 # rest of the strip kept free for them stood empty (Associator Route, Run 5).
 # Each diode keeps one free site on its right.
 set antenna_diode_padding 1
+# The SRAMs' and engines' inputs have 0.06 and 0.126 um2 of gate area, and
+# the long nets into them carried up to 62 diodes each after the ECO's
+# antenna rounds; 694 of the 856 pins over the slew limit at ss were those
+# diodes (Associator Route, Run 5). Each data input of a macro gets a
+# buffer 12 um outside the macro, whose gate area of 0.495 um2 lets one
+# diode protect the long wire.
+set macro_input_masters   {sky130_sram_2kbyte_1rw1r_32x512_8 pair_engine}
+set macro_input_skip      {clk0 clk1 core_clk}
+set macro_input_buffer    sky130_fd_sc_hd__buf_6
+set macro_input_clearance 12

@@ -73,6 +73,11 @@ set cts_trunk_register_buffer  sky130_fd_sc_hd__clkbuf_8
 # Leaves wider than 120 um (half perimeter) are split among copies of their
 # buffer.
 set cts_leaf_span              120
+# The registers behind no gate, among them every port register, arrived
+# 0.45 ns before the mean of all registers at ss against 0.3 ns (Pair
+# Engine Sign-off, Run 4). Groups over 0.25 ns early get a delay chain
+# (see cts.tcl).
+set cts_gated_tolerance        0.25
 
 # ----------------------------------------------------------------------------
 # Placement

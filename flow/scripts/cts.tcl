@@ -570,10 +570,15 @@ if {$clock_max_wire ne ""} {
 # The builder drives the clock gates from the macro tree and balances
 # their subtrees against the registers' tree only coarsely: at the top the
 # merger's queue registers behind their gates were clocked 1.2 ns before
-# the mean of the port registers at ss (Associator Route, Run 5). A design
-# may give each clock gate whose registers arrive on average earlier than
-# all registers' mean by more than a tolerance a chain of buffers ahead of
-# its clock pin. The delay of one stage is measured on the first gate.
+# the mean of the port registers at ss (Associator Route, Run 5), and in
+# the engine the registers behind no gate, among them all its port
+# registers, 0.45 ns before the mean of all its registers (Pair Engine
+# Sign-off, Run 4). A design may give each clock gate whose registers
+# arrive on average earlier than the mean of all registers of their clock
+# by more than a tolerance a chain of buffers ahead of its clock pin, and
+# the registers behind no gate such a chain ahead of the deepest tree
+# buffer that they share. The delay of one stage is measured on the first
+# chain.
 proc clock_arrivals {} {
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -614,6 +619,54 @@ proc gate_registers {gate} {
   return $registers
 }
 
+# The clock port that drives a register's or a gate's clock pin
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 200 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The tree buffers above a register, nearest first
+proc tree_ancestors {inst} {
+  set chain {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 200 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![tree_buffer $driver]} {
+      break
+    }
+    lappend chain [$driver getName]
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
 proc balance_gated_subtrees {tolerance buffer_cell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -626,16 +679,23 @@ proc balance_gated_subtrees {tolerance buffer_cell} {
     if {[string match *dlclkp* $master]} {
       lappend gates $inst
     } elseif {[[$inst getMaster] isSequential] && [dict exists $arrivals [$inst getName]]} {
-      lappend all [lindex [dict get $arrivals [$inst getName]] 1]
+      dict lappend all [clock_port $inst] [lindex [dict get $arrivals [$inst getName]] 1]
     }
   }
-  if {[llength $all] == 0} {
-    check_fail "no register arrivals for the gated subtrees"
-    return
+  # Each gate is judged against the mean of the registers of its own clock
+  set means {}
+  dict for {port times} $all {
+    dict set means $port [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock %s: %d registers, mean arrival %.3f ns" $port [llength $times] [dict get $means $port]]
   }
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
   set early {}
   foreach gate $gates {
+    set port [clock_port $gate]
+    if {![dict exists $means $port]} {
+      check_fail "no register mean for the clock of [$gate getName]"
+      continue
+    }
+    set mean [dict get $means $port]
     set times {}
     foreach name [gate_registers $gate] {
       if {[dict exists $arrivals $name]} {
@@ -647,15 +707,57 @@ proc balance_gated_subtrees {tolerance buffer_cell} {
     }
     set gap [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
     if {$gap > $tolerance} {
-      lappend early [list $gate $gap]
+      lappend early [list [$gate getName] [lindex [dict get $arrivals [$gate getName]] 0] \
+        [$gate findITerm CLK] $gap]
     }
+  }
+  # The registers behind no gate, at the deepest tree buffer that they share
+  set gated {}
+  foreach gate $gates {
+    foreach name [gate_registers $gate] {
+      dict set gated $name 1
+    }
+  }
+  dict for {port times} $all {
+    set free {}
+    set free_times {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[[$inst getMaster] isSequential] && [dict exists $arrivals $name] && ![dict exists $gated $name]
+          && ![string match *dlclkp* [[$inst getMaster] getName]] && [clock_port $inst] eq $port} {
+        lappend free $inst
+        lappend free_times [lindex [dict get $arrivals $name] 1]
+      }
+    }
+    if {[llength $free] == 0} {
+      continue
+    }
+    set gap [expr {[dict get $means $port] - [tcl::mathop::+ {*}$free_times] / [llength $free_times]}]
+    puts [format "clock %s: %d registers behind no gate, %.3f ns before the mean" $port [llength $free] $gap]
+    if {$gap <= $tolerance} {
+      continue
+    }
+    set shared ""
+    foreach inst $free {
+      set chain [tree_ancestors $inst]
+      if {$shared eq ""} {
+        set shared $chain
+      } else {
+        set shared [lmap name $shared { expr {$name in $chain ? $name : [continue]} }]
+      }
+    }
+    if {[llength $shared] == 0} {
+      check_fail "the registers of $port behind no gate share no tree buffer"
+      continue
+    }
+    set root [$block findInst [lindex $shared 0]]
+    lappend early [list "$port registers behind no gate" [get_pins [$root getName]/A] [$root findITerm A] $gap]
   }
   set stage_delay ""
   set count 0
-  foreach entry [lsort -real -decreasing -index 1 $early] {
-    lassign $entry gate gap
-    set pin [lindex [dict get $arrivals [$gate getName]] 0]
-    lassign [pin_centre [$gate findITerm CLK]] x y
+  foreach entry [lsort -real -decreasing -index 3 $early] {
+    lassign $entry label pin iterm gap
+    lassign [pin_centre $iterm] x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set inserted 0
     if {$stage_delay eq ""} {
@@ -681,10 +783,10 @@ proc balance_gated_subtrees {tolerance buffer_cell} {
       insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
         -buffer_name clkbuf_gate_delay_$count -net_name clknet_gate_delay_$count
     }
-    puts [format "clock gate %s: registers %.3f ns before the mean, %d stages" [$gate getName] $gap $inserted]
+    puts [format "%s: registers %.3f ns before the mean, %d stages" $label $gap $inserted]
   }
   estimate_parasitics -placement
-  puts "clock gates delayed: [llength $early], stages $count"
+  puts "subtrees delayed: [llength $early], stages $count"
 }
 
 set gated_tolerance [design_setting cts_gated_tolerance ""]

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/checks.tcl
+source $::env(FLOW_DIR)/scripts/geometry.tcl
 
 open_stage
 estimate_parasitics -placement
@@ -65,6 +66,61 @@ proc insert_port_diodes {master_name} {
 set port_diode [design_setting port_diode ""]
 if {$port_diode ne ""} {
   insert_port_diodes $port_diode
+}
+
+# Macro input buffers
+# The SRAMs' inputs have a gate area of 0.06 um2 and the engines' 0.126 um2
+# with one diode, so a long net into them broke the antenna rule on every
+# metal, and the top's repair hung up to 62 diodes on one such net, whose
+# driver then saw up to 3 ns of slew at ss (Associator Route, Run 5). A
+# design may give each data input of its macros a buffer of its own just
+# outside the macro, which its nets then reach instead; the buffer's gate
+# area lets one diode protect a wire of hundreds of micrometres. The
+# buffers are not held: a dont_touch buffer stops repair_design from
+# buffering the net that drives it (RSZ-3006).
+proc insert_macro_input_buffers {masters skip_pins buffer_cell clearance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clearance [expr {int($clearance * $dbu)}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin_name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"
+          || [regsub {\[[0-9]+\]$} $pin_name {}] in $skip_pins} {
+        continue
+      }
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq $::env(TIE_CELL)} {
+          set tied 1
+        }
+      }
+      if {$tied} {
+        continue
+      }
+      set point [beside_pin $inst $iterm $clearance]
+      if {$point eq ""} {
+        check_fail "no place in the core for the input buffer of [$inst getName]/$pin_name"
+        continue
+      }
+      lassign $point x y
+      incr count
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins [$inst getName]/$pin_name] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name macro_in_$count -net_name macro_in_net_$count
+    }
+  }
+  puts "macro inputs behind a buffer of their own: $count"
+}
+set macro_input_masters [design_setting macro_input_masters {}]
+if {[llength $macro_input_masters] > 0} {
+  insert_macro_input_buffers $macro_input_masters [design_setting macro_input_skip {}] \
+    [design_setting macro_input_buffer sky130_fd_sc_hd__buf_6] [design_setting macro_input_clearance 12]
 }
 
 # Electrical repair

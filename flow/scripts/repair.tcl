@@ -12,7 +12,14 @@ set reports $::env(REPORT_DIR)
 
 # Extracted wires
 # The router's detours made the matrix nets up to three times their global
-# routes, so repair works from the extraction of the routed layout.
+# routes, so repair works from the extraction of the routed layout. Nets
+# that repair makes or changes have no extraction: without an estimate the
+# resizer sized their drivers on the library's wire-load model (EST-0027),
+# and a clkbuf_1 so chosen drove an SRAM address pin with 6.8 ns of slew at
+# ss (Associator Route, Run 5). Placement parasitics are estimated first,
+# so that changed nets get an estimate, and the extraction then replaces
+# them on every net it names.
+estimate_parasitics -placement
 foreach corner {ss tt ff} {
   read_spef -corner $corner [file rootname $::env(STAGE_IN)].$corner.spef
 }
