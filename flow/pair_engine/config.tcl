@@ -75,9 +75,11 @@ set cts_trunk_register_buffer  sky130_fd_sc_hd__clkbuf_8
 set cts_leaf_span              120
 # The registers behind no gate, among them every port register, arrived
 # 0.45 ns before the mean of all registers at ss against 0.3 ns (Pair
-# Engine Sign-off, Run 4). Groups over 0.25 ns early get a delay chain
-# (see cts.tcl).
-set cts_gated_tolerance        0.25
+# Engine Sign-off, Run 4), where the tree stage's placement estimate of the
+# same tree gave 0.23 ns. Gaps are scaled by 1.9 to the extraction's, and
+# groups over 0.12 ns early get a delay chain (see cts.tcl).
+set cts_gated_tolerance        0.12
+set cts_gated_gap_scale        1.9
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -578,7 +578,8 @@ if {$clock_max_wire ne ""} {
 # by more than a tolerance a chain of buffers ahead of its clock pin, and
 # the registers behind no gate such a chain ahead of the deepest tree
 # buffer that they share. The delay of one stage is measured on the first
-# chain.
+# chain. The gaps on the placement estimate may be scaled to what the
+# extraction of the routed design gave for the same tree.
 proc clock_arrivals {} {
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -667,7 +668,7 @@ proc tree_ancestors {inst} {
   return $chain
 }
 
-proc balance_gated_subtrees {tolerance buffer_cell} {
+proc balance_gated_subtrees {tolerance buffer_cell scale} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
@@ -705,7 +706,7 @@ proc balance_gated_subtrees {tolerance buffer_cell} {
     if {[llength $times] == 0} {
       continue
     }
-    set gap [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    set gap [expr {$scale * ($mean - [tcl::mathop::+ {*}$times] / [llength $times])}]
     if {$gap > $tolerance} {
       lappend early [list [$gate getName] [lindex [dict get $arrivals [$gate getName]] 0] \
         [$gate findITerm CLK] $gap]
@@ -732,7 +733,7 @@ proc balance_gated_subtrees {tolerance buffer_cell} {
     if {[llength $free] == 0} {
       continue
     }
-    set gap [expr {[dict get $means $port] - [tcl::mathop::+ {*}$free_times] / [llength $free_times]}]
+    set gap [expr {$scale * ([dict get $means $port] - [tcl::mathop::+ {*}$free_times] / [llength $free_times])}]
     puts [format "clock %s: %d registers behind no gate, %.3f ns before the mean" $port [llength $free] $gap]
     if {$gap <= $tolerance} {
       continue
@@ -791,7 +792,8 @@ proc balance_gated_subtrees {tolerance buffer_cell} {
 
 set gated_tolerance [design_setting cts_gated_tolerance ""]
 if {$gated_tolerance ne ""} {
-  balance_gated_subtrees $gated_tolerance [design_setting cts_gated_delay_buffer sky130_fd_sc_hd__clkbuf_4]
+  balance_gated_subtrees $gated_tolerance [design_setting cts_gated_delay_buffer sky130_fd_sc_hd__clkbuf_4] \
+    [design_setting cts_gated_gap_scale 1.0]
 }
 
 # Port budgets on the built tree
