@@ -22,3 +22,4 @@ associator_route_4,associator,5_2_grt,0.421,0.000,0.073,0,,4582464,044636b,2026-
 pair_engine_route_8,pair_engine,6_final,0.308,0.000,0.020,822,0,202528,044636b,2026-12-24
 associator_route_5,associator,6_final,-0.291,-10.341,-0.026,0,0,4589626,6052f05,2026-12-25
 pair_engine_route_9,pair_engine,6_final,0.756,0.000,0.004,,0,214819,5fbe46f,2026-12-25
+pair_engine_route_10,pair_engine,6_final,1.001,0.000,0.038,,0,212925,c28294c,2026-12-25
