@@ -36,10 +36,13 @@ bench:
 # Sign-off, Run 4). The top takes two antenna rounds after its detailed
 # route, which left 147 nets over the rule and one after the rounds, and
 # then the ECO for the slew, capacitance and hold misses that sign-off
-# found there (Associator Route, Run 5). The ECO keeps unchanged cells
+# found there (Associator Route, Run 5), in two rounds: the nets that the
+# first round makes are sized on an estimate, and on the top's left SRAM
+# column such a net into an address pin routed to 0.369 pF, with 4.5 ns
+# of slew at ss (Associator Route, Run 6). The ECO keeps unchanged cells
 # where they are and routes only the nets it touched.
 ENGINE_FLOW := $(FLOW) DESIGN=pair_engine ROUTE_REPAIR=1
-TOP_FLOW    := $(FLOW) DESIGN=associator ROUTE_REPAIR=1 ROUTE_ANTENNA_ROUNDS=2
+TOP_FLOW    := $(FLOW) DESIGN=associator ROUTE_REPAIR=2 ROUTE_ANTENNA_ROUNDS=2
 
 engine-%:
 	$(ENGINE_FLOW) $*

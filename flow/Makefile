@@ -77,7 +77,7 @@ ifeq ($(.DEFAULT_GOAL),)
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place cts grt route repair fill final gds views ci image route_image clean-design
+.PHONY: FORCE synth floorplan pdn place cts grt route repair repair_2 fill final gds views ci image route_image clean-design
 
 $(BUILD_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(VIEW_DIR):
 	mkdir -p $@
@@ -126,14 +126,26 @@ $(eval $(call stage_rule,5_1_cts,$(BUILD_DIR)/4_place.odb,$(FLOW_DIR)/scripts/ct
 $(eval $(call stage_rule,5_2_grt,$(BUILD_DIR)/5_1_cts.odb,$(FLOW_DIR)/scripts/grt.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 $(eval $(call stage_rule,5_3_route,$(BUILD_DIR)/5_2_grt.odb,$(FLOW_DIR)/scripts/route.tcl,$(ROUTE_RUN),$(TIMING_INPUTS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 $(eval $(call stage_rule,5_4_repair,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(ROUTE_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
-# ROUTE_REPAIR=0 fills the routed database as it stands
+# A second ECO round reads the extraction of the first, since the nets
+# that the first round made were sized on an estimate.
+REPAIR_SPEFS := $(BUILD_DIR)/5_4_repair.ss.spef $(BUILD_DIR)/5_4_repair.tt.spef $(BUILD_DIR)/5_4_repair.ff.spef
+$(eval $(call stage_rule,5_4_repair_2,$(BUILD_DIR)/5_4_repair.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(REPAIR_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+# ROUTE_REPAIR=0 fills the routed database as it stands, 1 after one ECO
+# round and 2 after two
 ROUTE_REPAIR ?= 1
-FILL_INPUT   := $(if $(filter 1,$(ROUTE_REPAIR)),$(BUILD_DIR)/5_4_repair.odb,$(BUILD_DIR)/5_3_route.odb)
+FILL_INPUT   := $(BUILD_DIR)/$(if $(filter 2,$(ROUTE_REPAIR)),5_4_repair_2,$(if $(filter 1,$(ROUTE_REPAIR)),5_4_repair,5_3_route)).odb
 $(eval $(call stage_rule,5_5_fill,$(FILL_INPUT),$(FLOW_DIR)/scripts/fill.tcl,$(OPENROAD_RUN),))
 $(eval $(call stage_rule,6_final,$(BUILD_DIR)/5_5_fill.odb,$(FLOW_DIR)/scripts/final.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 
 # Extraction of the routed layout, which the repair stage reads
 $(STAMP_DIR)/5_4_repair: $(ROUTE_SPEFS)
+$(STAMP_DIR)/5_4_repair_2: $(REPAIR_SPEFS)
+
+$(BUILD_DIR)/5_4_repair.%.spef: $(BUILD_DIR)/5_4_repair.odb $(FLOW_DIR)/scripts/extract.tcl | $(LOG_DIR)
+	STAGE_IN=$< EXTRACT_RULES=$(EXTRACT_RULES_$*) EXTRACT_OUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(LOG_DIR)/5_4_repair_extract_$*.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/5_4_repair_extract_$*.log; exit 1; }
+	$(CHECK_LOG) $(LOG_DIR)/5_4_repair_extract_$*.log
 
 $(BUILD_DIR)/5_3_route.%.spef: $(BUILD_DIR)/5_3_route.odb $(FLOW_DIR)/scripts/extract.tcl | $(LOG_DIR)
 	STAGE_IN=$< EXTRACT_RULES=$(EXTRACT_RULES_$*) EXTRACT_OUT=$@ \
@@ -149,6 +161,7 @@ cts:       $(BUILD_DIR)/5_1_cts.odb
 grt:       $(BUILD_DIR)/5_2_grt.odb
 route:     $(BUILD_DIR)/5_3_route.odb
 repair:    $(BUILD_DIR)/5_4_repair.odb
+repair_2:  $(BUILD_DIR)/5_4_repair_2.odb
 fill:      $(BUILD_DIR)/5_5_fill.odb
 final:     $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/6_final_setup.rpt
 

@@ -23,3 +23,4 @@ pair_engine_route_8,pair_engine,6_final,0.308,0.000,0.020,822,0,202528,044636b,2
 associator_route_5,associator,6_final,-0.291,-10.341,-0.026,0,0,4589626,6052f05,2026-12-25
 pair_engine_route_9,pair_engine,6_final,0.756,0.000,0.004,,0,214819,5fbe46f,2026-12-25
 pair_engine_route_10,pair_engine,6_final,1.001,0.000,0.038,,0,212925,c28294c,2026-12-25
+associator_route_6,associator,6_final,-1.965,-448.637,0.042,0,0,4585964,,2026-12-25

@@ -129,3 +129,11 @@ set macro_input_masters   {sky130_sram_2kbyte_1rw1r_32x512_8 pair_engine}
 set macro_input_skip      {clk0 clk1 core_clk}
 set macro_input_buffer    sky130_fd_sc_hd__buf_6
 set macro_input_clearance 12
+# The ECO on the routed wires repairs slew, capacitance and hold only (see
+# repair.tcl): on the extraction of route 6 every clock group kept over
+# 1.5 ns of setup at ss, and the flow's own mode missed only on the reset
+# bypass.
+set eco_setup_repair 0
+# Tree buffers whose output slew exceeds 0.6 ns at ss take clkbuf_16 in the
+# ECO (see repair.tcl); the SDC limits clock slew to 0.75 ns.
+set eco_clock_slew 0.6

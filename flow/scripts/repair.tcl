@@ -42,7 +42,39 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin [design_setting eco_slew_margin 10] -cap_margin [design_setting eco_cap_margin 10]
-if {[sta::worst_slack_cmd max] < 0} {
+# Clock buffers over the slew limit
+# Repair leaves clock nets alone. On the top a buffer of the gates' tree
+# (clkbuf_8) drove 0.54 pF of trunk with 1.47 ns of slew at ss against the
+# SDC's 0.75 ns, and 87 clock pins were over that limit at ss (flat timing
+# on Associator Route, Run 6). A design may give each tree buffer whose
+# output slew exceeds a bound at the slow corner the strongest clock
+# buffer.
+set clock_bound [design_setting eco_clock_slew ""]
+if {$clock_bound ne ""} {
+  set strong [[ord::get_db] findMaster [design_setting eco_clock_buffer sky130_fd_sc_hd__clkbuf_16]]
+  set upsized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *clkbuf* $master] || $master eq [$strong getName]
+        || !([string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]])} {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/X] slew_max]
+    if {$slew > $clock_bound} {
+      puts [format "clock buffer %s (%s) drives %.3f ns: %s" [$inst getName] $master $slew [$strong getName]]
+      $inst swapMaster $strong
+      incr upsized
+    }
+  }
+  puts "clock buffers upsized: $upsized"
+}
+
+# A design may leave setup out of the ECO: the flow's own mode leaves
+# test_mode free, and the top's reset bypass, a path that only the shift
+# mode uses at its 50 ns period, then read -1.665 ns on 440 endpoints while
+# every clock group had over 1.5 ns; repairing it stopped the ECO with
+# GRT-0703 (Associator Route, Run 6).
+if {[design_setting eco_setup_repair 1] && [sta::worst_slack_cmd max] < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
 }
 repair_timing -hold -hold_margin [design_setting eco_hold_margin 0.02] -allow_setup_violations \
