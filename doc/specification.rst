@@ -641,6 +641,16 @@ the antenna diodes of the nets into the engine's pins and for the pins'
 buffers, and each of those diodes keeps a free site beside it (runs
 ``associator_route_4`` and ``associator_route_5``).
 
+Each data input of a bank and an engine has a buffer of its own
+(``sky130_fd_sc_hd__buf_6``) 12 um outside the macro, through the nearest
+edge that faces the core. The macros' inputs have 0.06 um2 (bank) and
+0.126 um2 (engine) of gate area, and long nets into them drew up to 62
+antenna diodes each; the buffer's 0.495 um2 lets a diode or two protect
+such a net (run ``associator_route_6``). The banks of the west column
+stand flush with the core's west edge, so their address pins on that edge
+face the die's edge and their buffers stand at the bank's lower corner,
+about 190 um from the pin.
+
 12.3 Pins
 ---------
 
@@ -687,7 +697,7 @@ table below.
 ============== ========================= ============================ ========== ==========
 Level          Die                       Core                         Start      Routed
 ============== ========================= ============================ ========== ==========
-pair_engine    389.16 x 1,164.16 um      379.96 x 1,153.28 um         36%        46.2%
+pair_engine    389.16 x 1,164.16 um      379.96 x 1,153.28 um         36%        48.6%
                (0.453 mm2)               at (4.60, 5.44) um,
                                          0.438 mm2
 associator     L of 3,656 um a side,     the L inset by 10.12 um      44.6%      46.5%
@@ -697,9 +707,11 @@ associator     L of 3,656 um a side,     the L inset by 10.12 um      44.6%     
 
 The routed figures are those of ``flow/check_floorplan.py`` on each
 level's final database (cells, taps and macro outlines over the core, the
-L at the top, fillers left out), from runs ``pair_engine_route_8`` and
-``associator_route_5``. The engine gained 10 points from
-scan, repair and the clock tree.
+L at the top, fillers left out), from runs ``pair_engine_route_10`` and
+``associator_route_6``. The engine gained 12.6 points from scan, repair
+and the clock tree, over the 8 points that the project's utilization
+check allows for them; the tree's buffer copies, delay chains and hold
+buffers took the difference.
 
 13. Power grid
 ==============
@@ -731,6 +743,20 @@ within 40 um, with the levels balanced across the matrix's row and column
 clock gates. The top's buffers for far sink groups are not used there:
 they put a row register one buffer behind the evaluation register that
 feeds it, and hold missed (run ``pair_engine_route_8``).
+
+At both levels the tree stage then moves each leaf buffer to the middle of
+its registers and each root buffer beside its port, splits a leaf whose
+registers span over 120 um among copies of its buffer, so that no
+register gains a level, and gives a register hung on a trunk net a buffer
+of its own. Each group of registers, those behind one clock gate and
+those behind none, that arrives more than a tolerance before the mean of
+its clock gets a chain of ``clkbuf_4`` ahead of its gate or of the
+deepest buffer that the group shares. In the engine the gaps on the
+placement estimate are scaled by 1.9 to the extraction's and the
+tolerance is 0.12 ns, which brought its port registers from 0.45 ns to
+0.19 ns of the mean at ss and its clock pins to 122 ps at tt (runs
+``pair_engine_route_9`` and ``pair_engine_route_10``). The engine's tree
+is also built for clock wires of twice the neighbourless capacitance.
 
 The clock runs on met4 and met5 across the 3.7 mm die. Each engine's clock
 pin is driven by a buffer of its own just outside the engine, so that the
