@@ -91,3 +91,10 @@ max = 2.0
 [[goal]]
 figure = "bench_idle_latency_cycles"
 max = 36
+
+# Outline at RTL freeze: eight banks, four engines at their 50% outline and
+# the top's cells at 44% of the L give a quadrant of at most 1,720 um; the
+# figure is the L's bounding box, four quadrants
+[[goal]]
+figure = "die_area_um2"
+max = 11840000

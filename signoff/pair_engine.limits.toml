@@ -37,3 +37,9 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "met4"
 top_supply_layer = "met4"
+
+# Outline at RTL freeze: the frozen synthesis area of 0.150 mm2 at a 50%
+# start in a 389.16 um wide die gives 0.323 mm2; the bound allows 2% for rows
+[[goal]]
+figure = "die_area_um2"
+max = 330000
