@@ -5,7 +5,7 @@
 THREADS ?= 4
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 
-.PHONY: all test ci model-check sizes bench engine top views handoff signoff engine-early-views clean
+.PHONY: all test ci model-check sizes bench engine top views handoff signoff engine-early-views eco-source clean
 
 all: top
 
@@ -58,6 +58,23 @@ engine: engine-final engine-views engine-early-views
 
 top: engine
 	$(TOP_FLOW) final
+
+# ----------------------------------------------------------------------------
+# Late change
+# ----------------------------------------------------------------------------
+# The frozen sources stay as they are. The patches in eco/ apply, in the
+# order of their names, to a copy under build/eco/source, which the ECO's
+# synthesis, bench and sign-off read.
+
+ECO_SOURCE := build/eco/source
+
+eco-source:
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r rtl tb model tests $(ECO_SOURCE)/
+	for patch in eco/*.patch; do \
+	  patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch -i $(CURDIR)/$$patch || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Hand-off views

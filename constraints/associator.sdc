@@ -5,8 +5,8 @@
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Sign-off names the mode. The flow names none and gets the functional clocks
-# with scan_en and test_mode left free, so that shift paths get hold repair.
+# Sign-off names the mode. The flow names none and gets the functional mode
+# with scan_en left free, so that shift paths get hold repair.
 
 set mode flow
 if {[info exists ::SIGNOFF_MODE]} {
@@ -41,7 +41,13 @@ set_clock_uncertainty -hold  0.05 [all_clocks]
 if {$mode eq "func"} {
   # Every flip-flop takes its functional input in this mode
   set_case_analysis 0 [get_ports scan_en]
-  # Resets pass through their synchronizers in this mode
+}
+
+# Resets pass through their synchronizers in this mode. The flow holds
+# test_mode as well: left free, it timed the reset bypass, which only shift
+# mode uses at 50 ns, against the 12.5 ns core period (setup -1.61 ns at
+# ss), and the ECO's setup repair stopped on that path.
+if {$mode in {func flow}} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -155,12 +161,12 @@ set_input_delay {*}$core_outside -max $core_half $test_inputs
 set_input_delay {*}$core_outside -min 0.0        $test_inputs
 
 # Both sign-off modes hold scan_en and test_mode by case analysis, so no path
-# from either port is timed there. The flow leaves them free only to time the
-# scan and reset-bypass paths behind them, and drops their own setup checks
-# so that repair does not size their trees, which reach every register, for
-# a 12.5 ns period that they never run at.
+# from either port is timed there. The flow leaves scan_en free only to time
+# the scan paths behind it, and drops its own setup checks so that repair
+# does not size its tree, which reaches every register, for a 12.5 ns period
+# that it never runs at.
 if {$mode eq "flow"} {
-  set_false_path -setup -from $test_inputs
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------

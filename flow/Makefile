@@ -55,7 +55,7 @@ include $(DESIGN_DIR)/config.mk
 
 DESIGN_CONFIG := $(wildcard $(DESIGN_DIR)/config.mk $(DESIGN_DIR)/config.tcl)
 DESIGN_HOOKS  := $(wildcard $(DESIGN_DIR)/floorplan.py $(DESIGN_DIR)/floorplan.tcl \
-                   $(DESIGN_DIR)/pins.py $(DESIGN_DIR)/pdn.tcl) $(EXTRA_HOOKS)
+                   $(DESIGN_DIR)/pins.py $(DESIGN_DIR)/point_pins.txt $(DESIGN_DIR)/pdn.tcl) $(EXTRA_HOOKS)
 MACRO_VIEWS   := $(sort $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) $(MACRO_TT_LIBS))
 LAYER_RC      := $(BUILD_DIR)/layer_rc.tcl
 COMMON_TCL    := $(FLOW_DIR)/scripts/open.tcl $(FLOW_DIR)/scripts/checks.tcl

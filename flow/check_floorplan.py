@@ -2,11 +2,12 @@
 # ============================================================================
 # check_floorplan.py  floorplan and scan targets of a placed level
 # ============================================================================
-"""Usage: flow/check_floorplan.py DATABASE DESIGN
+"""Usage: flow/check_floorplan.py DATABASE DESIGN [--point-pins FILE]
 
 DESIGN is associator or pair_engine. The script runs itself again under
 openroad's Python where plain Python has no odb. Scan chains are checked once
-the database has them stitched.
+the database has them stitched. The top's point pins are held to the order
+of flow/associator/point_pins.txt, or of FILE when given.
 """
 
 import os
@@ -52,6 +53,7 @@ UTILIZATION_TOLERANCE = 0.03
 REPAIR_ALLOWANCE = 0.08
 
 FLOW_DIR = pathlib.Path(__file__).resolve().parent
+POINT_PINS = FLOW_DIR / "associator" / "point_pins.txt"
 
 
 class Findings:
@@ -241,6 +243,76 @@ def check_pins(block, design, findings):
                 on_north = all(box.yMax() == master.getHeight()
                                for mpin in mterm.getMPins() for box in mpin.getGeometry())
                 findings.check(on_north, f"pins: engine pin {mterm.getName()} is not on its north edge")
+
+
+# ----------------------------------------------------------------------------
+# Point pin order
+# ----------------------------------------------------------------------------
+
+def read_point_order(path, findings):
+    if not findings.check(path.is_file(), f"point order: no order file {path}"):
+        return None
+    order = []
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        found = re.fullmatch(r"(\d+)\s+(point_\w+(?:\[\d+\])?)\s+(input|output)", text)
+        if not findings.check(found is not None, f"point order: {path.name} line {number} not understood: {text}"):
+            return None
+        if not findings.check(int(found.group(1)) == len(order) + 1,
+                              f"point order: {path.name} line {number} gives position {found.group(1)}, "
+                              f"expected {len(order) + 1}"):
+            return None
+        order.append((found.group(2), found.group(3).upper()))
+    if not findings.check(bool(order), f"point order: {path.name} lists no pin"):
+        return None
+    return order
+
+
+def check_point_order(block, design, findings, order_file):
+    if design != "associator":
+        return
+    order = read_point_order(order_file, findings)
+    notch = notch_rect(block)
+    if not findings.check(notch is not None, "point order: the die has no notch edge"):
+        return
+    if order is None:
+        return
+
+    ports = {bterm.getName(): bterm for bterm in block.getBTerms() if bterm.getName().startswith("point_")}
+    listed = [name for name, _ in order]
+    for name in sorted(set(ports) - set(listed)):
+        findings.check(False, f"point order: port {name} is not in {order_file.name}")
+    for name in sorted(set(listed) - set(ports)):
+        findings.check(False, f"point order: {order_file.name} lists {name}, which is no port")
+    for name in sorted({name for name in listed if listed.count(name) > 1}):
+        findings.check(False, f"point order: {order_file.name} lists {name} twice")
+
+    # Distance of each pin from the inner corner along the horizontal edge
+    along = {}
+    for name, direction in order:
+        bterm = ports.get(name)
+        if bterm is None:
+            continue
+        findings.check(bterm.getIoType() == direction,
+                       f"point order: {name} is an {bterm.getIoType().lower()}, expected {direction.lower()}")
+        boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+        if findings.check(len(boxes) == 1 and boxes[0].yMax() == notch.yMin() and boxes[0].xMin() >= notch.xMin(),
+                          f"point order: {name} is not one pin on the notch's horizontal edge"):
+            along[name] = (boxes[0].xMin() + boxes[0].xMax()) / 2 - notch.xMin()
+
+    expected = [name for name in listed if name in along]
+    placed = sorted(along, key=along.get)
+    wrong = [(position, name, want) for position, (name, want) in enumerate(zip(placed, expected), start=1)
+             if name != want]
+    for position, name, want in wrong[:8]:
+        findings.check(False, f"point order: position {position} from the corner holds {name}, expected {want}")
+    findings.check(len(wrong) <= 8, f"point order: {len(wrong) - 8} more positions out of order")
+    if placed and not wrong:
+        scale = block.getDbUnitsPerMicron()
+        findings.note(f"point order: {len(placed)} pins in the order of {order_file}, "
+                      f"{along[placed[0]] / scale:.2f} to {along[placed[-1]] / scale:.2f} um from the inner corner")
 
 
 # ----------------------------------------------------------------------------
@@ -438,6 +510,14 @@ def check_scan(block, design, findings):
 # ----------------------------------------------------------------------------
 
 def main(arguments):
+    order_file = POINT_PINS
+    if "--point-pins" in arguments:
+        index = arguments.index("--point-pins")
+        if index + 1 == len(arguments):
+            print(__doc__.strip())
+            return 2
+        order_file = pathlib.Path(arguments[index + 1])
+        arguments = arguments[:index] + arguments[index + 2:]
     if len(arguments) != 2 or arguments[1] not in TARGETS:
         print(__doc__.strip())
         return 2
@@ -457,6 +537,7 @@ def main(arguments):
     check_utilization(block, design, findings)
     check_keepouts(block, design, findings)
     check_pins(block, design, findings)
+    check_point_order(block, design, findings, order_file)
     check_orientation(block, design, findings)
     check_layers(block, design, findings)
     check_scan(block, design, findings)

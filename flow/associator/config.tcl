@@ -64,6 +64,10 @@ set cts_balance_levels         1
 set cts_sink_cluster_size      12
 set cts_sink_cluster_diameter  40
 set cts_pin_buffers            {pair_engine core_clk}
+# ring_clk's port net drove the root beside the port and a delay buffer far
+# off with 1.37 ns of slew at ss (Associator Route, Run 7): each clock port
+# drives its net through a buffer beside it.
+set cts_port_buffer            sky130_fd_sc_hd__clkbuf_16
 # The builder left 110 of its 184 level buffers over 50 um from their
 # loads, up to 1.7 mm (Associator Route, Run 5): tree buffers further than
 # 20 um from their loads' middle are moved there.
@@ -81,6 +85,18 @@ set cts_leaf_span              120
 # registers of their clock at ss get buffers ahead of their clock pin (see cts.tcl); the
 # merger's queue registers were 1.2 ns early (Associator Route, Run 5).
 set cts_gated_tolerance        0.25
+# The extraction of route 7 put the gated groups further from the mean than
+# the estimate of its tree stage did: a group 0.55 ns early on the estimate
+# was 1.16 ns early, and one level with the mean 0.38 ns early, since the
+# registers' mean arrival grew from 5.56 to 7.11 ns and the gates' subtrees
+# grew less. A line fitted to the 16 groups that were early on the
+# estimate gives 1.38 times the gap plus 0.27 ns, within 0.19 ns. The
+# registers behind no gate went the other way (0.17 ns early on the
+# estimate, 0.02 ns late extracted) and keep their estimate.
+set cts_gated_gap_scale        1.4
+set cts_gated_gap_offset       0.25
+set cts_free_gap_scale         1.0
+set cts_free_gap_offset        0.0
 
 # At the global route 66 clock pins broke the 150 ps slew limit at tt, up to
 # 527 ps, on registers hung straight on trunk nets a millimetre long and on
@@ -129,11 +145,12 @@ set macro_input_masters   {sky130_sram_2kbyte_1rw1r_32x512_8 pair_engine}
 set macro_input_skip      {clk0 clk1 core_clk}
 set macro_input_buffer    sky130_fd_sc_hd__buf_6
 set macro_input_clearance 12
-# The ECO on the routed wires repairs slew, capacitance and hold only (see
-# repair.tcl): on the extraction of route 6 every clock group kept over
-# 1.5 ns of setup at ss, and the flow's own mode missed only on the reset
-# bypass.
-set eco_setup_repair 0
+# The ECO repairs setup up to 0.2 ns, which the clock upsizing below costs.
+# The flow's mode now holds test_mode as sign-off's func mode does, so the
+# reset bypass, which stopped that repair with GRT-0703 (Associator Route,
+# Run 6), is no longer a path to repair.
+set eco_setup_repair 1
+set eco_setup_margin 0.2
 # Tree buffers whose output slew exceeds 0.6 ns at ss take clkbuf_16 in the
 # ECO (see repair.tcl); the SDC limits clock slew to 0.75 ns.
 set eco_clock_slew 0.6

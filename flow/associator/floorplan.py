@@ -60,6 +60,13 @@ SRAM_TOP_OFFSET = 0.8
 SRAM_TOP_TOLERANCE = 0.1
 
 MACRO_HALO = 10.0
+# Each bank faces its nearer edge of the west leg with its port 0 controls
+# (addr0, csb0, web0 and clk0 on its left face). Flush with the core's edge,
+# those pins had no room for their input buffers, which stood 190 um away at
+# the bank's corner, and their nets broke the slew limit at ss by up to
+# 3.1 ns (Associator Route, Run 7). The banks stand off both edges of the leg
+# by this channel, which leaves 30 um of rows outside the halo.
+BANK_EDGE_CHANNEL = 40.0
 # Height of the strip above each engine's halo that global placement leaves
 # to antenna diodes and pin buffers (um)
 ENGINE_PIN_STRIP = 40.0
@@ -125,8 +132,8 @@ def outline(cell_area, utilization):
 # Banks
 # ----------------------------------------------------------------------------
 # Group g takes the g-th row of the west leg from the south. The phi bank
-# (even) stands in R0 against the west edge and the z bank (odd) mirrored
-# against the notch, so that both write ports face south to their builders,
+# (even) stands in R0 by the west edge and the z bank (odd) mirrored by the
+# notch, so that both write ports face south to their builders,
 # both read ports' controls face the gap between them, and both read buses
 # face north to the read registers.
 
@@ -162,9 +169,9 @@ def place_banks(block, core):
         index = instance_index(bank, "u_bank")
         group = index // 2
         if index % 2 == 0:
-            x, orient = x0, "R0"
+            x, orient = snap_down(x0 + BANK_EDGE_CHANNEL, x0, SITE_WIDTH), "R0"
         else:
-            x, orient = snap_down(notch_x - width, x0, SITE_WIDTH), "MY"
+            x, orient = snap_down(notch_x - width - BANK_EDGE_CHANNEL, x0, SITE_WIDTH), "MY"
         bank.setOrient(orient)
         bank.setLocation(dbu(block, x), dbu(block, rows[group]))
         bank.setPlacementStatus("FIRM")

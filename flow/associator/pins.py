@@ -2,6 +2,7 @@
 # pins.py  port placement on the L outline of the top
 # ============================================================================
 
+import pathlib
 import re
 
 import odb
@@ -125,8 +126,15 @@ def place_pins(block):
     place_run(block, notch_vertical, "notch_vertical", quadrant + CORNER_CLEARANCE, NOTCH_PITCH, quadrant)
 
     # Points in the serializer's order from the inner corner
-    notch_horizontal = by_bit(ports(block, r"point_data\[\d+\]"))
-    notch_horizontal += [block.findBTerm("point_valid"), block.findBTerm("point_ready")]
+    notch_horizontal = []
+    for line in (pathlib.Path(__file__).parent / "point_pins.txt").read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        name = line.split()[1]
+        bterm = block.findBTerm(name)
+        if bterm is None:
+            raise RuntimeError(f"pins: point_pins.txt names {name}, which the design lacks")
+        notch_horizontal.append(bterm)
     place_run(block, notch_horizontal, "notch_horizontal", quadrant + CORNER_CLEARANCE, NOTCH_PITCH, quadrant)
 
     # Engines' chains on the notch's horizontal edge

@@ -578,8 +578,9 @@ if {$clock_max_wire ne ""} {
 # by more than a tolerance a chain of buffers ahead of its clock pin, and
 # the registers behind no gate such a chain ahead of the deepest tree
 # buffer that they share. The delay of one stage is measured on the first
-# chain. The gaps on the placement estimate may be scaled to what the
-# extraction of the routed design gave for the same tree.
+# chain. The gaps on the placement estimate may be mapped to what the
+# extraction of the routed design gave for the same tree, by a scale and an
+# offset, for the gated groups and the free registers apart.
 proc clock_arrivals {} {
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
@@ -668,7 +669,7 @@ proc tree_ancestors {inst} {
   return $chain
 }
 
-proc balance_gated_subtrees {tolerance buffer_cell scale} {
+proc balance_gated_subtrees {tolerance buffer_cell scale offset free_scale free_offset} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
@@ -706,7 +707,7 @@ proc balance_gated_subtrees {tolerance buffer_cell scale} {
     if {[llength $times] == 0} {
       continue
     }
-    set gap [expr {$scale * ($mean - [tcl::mathop::+ {*}$times] / [llength $times])}]
+    set gap [expr {$scale * ($mean - [tcl::mathop::+ {*}$times] / [llength $times]) + $offset}]
     if {$gap > $tolerance} {
       lappend early [list [$gate getName] [lindex [dict get $arrivals [$gate getName]] 0] \
         [$gate findITerm CLK] $gap]
@@ -733,7 +734,7 @@ proc balance_gated_subtrees {tolerance buffer_cell scale} {
     if {[llength $free] == 0} {
       continue
     }
-    set gap [expr {$scale * ([dict get $means $port] - [tcl::mathop::+ {*}$free_times] / [llength $free_times])}]
+    set gap [expr {$free_scale * ([dict get $means $port] - [tcl::mathop::+ {*}$free_times] / [llength $free_times]) + $free_offset}]
     puts [format "clock %s: %d registers behind no gate, %.3f ns before the mean" $port [llength $free] $gap]
     if {$gap <= $tolerance} {
       continue
@@ -792,8 +793,56 @@ proc balance_gated_subtrees {tolerance buffer_cell scale} {
 
 set gated_tolerance [design_setting cts_gated_tolerance ""]
 if {$gated_tolerance ne ""} {
+  set gap_scale [design_setting cts_gated_gap_scale 1.0]
+  set gap_offset [design_setting cts_gated_gap_offset 0.0]
   balance_gated_subtrees $gated_tolerance [design_setting cts_gated_delay_buffer sky130_fd_sc_hd__clkbuf_4] \
-    [design_setting cts_gated_gap_scale 1.0]
+    $gap_scale $gap_offset [design_setting cts_free_gap_scale $gap_scale] [design_setting cts_free_gap_offset $gap_offset]
+}
+
+# Clock ports behind a buffer
+# A clock port's net can reach the root buffer beside the port and a delay
+# buffer of the builder's far away: at the top, ring_clk's port net drove
+# both, over an antenna diode, with 1.37 ns of slew at ss (Associator
+# Route, Run 7). A design may give each clock port a buffer just inside
+# the core beside it, which then drives every load of the port's net.
+proc inside_beside_port {bterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set step 1} {$step <= 40} {incr step} {
+    set reach [expr {int($step * 2.5 * $dbu)}]
+    foreach {dx dy} {0 1 0 -1 1 0 -1 0} {
+      set px [expr {$x + $dx * $reach}]
+      set py [expr {$y + $dy * $reach}]
+      if {[in_core $px $py]} {
+        return [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+      }
+    }
+  }
+  return {}
+}
+
+set port_buffer_cell [design_setting cts_port_buffer ""]
+if {$port_buffer_cell ne ""} {
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set name [get_full_name $port]
+      set bterm [[ord::get_db_block] findBTerm $name]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        check_fail "clock port $name has no net"
+        continue
+      }
+      set point [inside_beside_port $bterm]
+      if {$point eq ""} {
+        check_fail "no place in the core beside clock port $name"
+        continue
+      }
+      insert_buffer -buffer_cell $port_buffer_cell -net [[$bterm getNet] getName] -location $point \
+        -buffer_name clkbuf_port_$name -net_name clknet_port_$name
+      puts [format "clock port %s behind its own buffer at (%.1f, %.1f) um" $name {*}$point]
+    }
+  }
 }
 
 # Port budgets on the built tree

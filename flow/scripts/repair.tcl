@@ -69,13 +69,12 @@ if {$clock_bound ne ""} {
   puts "clock buffers upsized: $upsized"
 }
 
-# A design may leave setup out of the ECO: the flow's own mode leaves
-# test_mode free, and the top's reset bypass, a path that only the shift
-# mode uses at its 50 ns period, then read -1.665 ns on 440 endpoints while
-# every clock group had over 1.5 ns; repairing it stopped the ECO with
-# GRT-0703 (Associator Route, Run 6).
-if {[design_setting eco_setup_repair 1] && [sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+# Setup is repaired up to a margin that a design may set, since the clock
+# buffers upsized above take setup from the paths that they launch: on the
+# top they took it from +0.801 to +0.004 ns (Associator Route, Run 7).
+set setup_margin [design_setting eco_setup_margin 0.0]
+if {[design_setting eco_setup_repair 1] && [sta::worst_slack_cmd max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
 }
 repair_timing -hold -hold_margin [design_setting eco_hold_margin 0.02] -allow_setup_violations \
   -max_buffer_percent [design_setting hold_buffer_percent 20]
