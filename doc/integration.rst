@@ -99,9 +99,42 @@ so the serializer must leave a channel along that edge. The ports of chains
 6. Late change
 ==============
 
-The per-layer time offset between the views is planned as an ECO on the
-partition. Its input, the spare byte of each layer's cut register, already
-reaches every engine on ``cut_spare`` and is registered at the engine's
-port, and the z time passes a registered stage in the loader with ample
-setup slack, so the adder can be placed there with the outline and pins
-unchanged.
+The ECO release of the design adds a signed time offset for each layer
+between the phi and z views, which covers differences in cable delay. The
+offset of layer ``l`` is bits [19:16] of ``cut_layer l``, from -8 to +7
+with reset value 0, and is added to the z time before the time test (Strip
+Hit Associator specification, section 4.9). The frozen release leaves the
+spare byte of the cut registers unread. With every offset at 0 the two
+releases behave the same, cycle for cycle, so a chip that never writes the
+field sees no difference.
+
+The change is confined to the partition. The top's RTL, the engine's ports,
+its outline and its pins are unchanged. The changes by module are given in
+the table below.
+
+================ ==========================================================
+Module           Change
+================ ==========================================================
+hit_loader       Offset adder after the registered z-time stage. The
+                 offset of a layer window's later words is read back from
+                 its buffer's header. Each of the 12 buffer words gains one
+                 z-time bit, placed at the word's top.
+pair_evaluator   7-bit time difference, with the codes of negative adjusted
+                 z times decoded. A difference of 64 or more fails the time
+                 test.
+pair_matrix      7-bit z time to the evaluators
+pair_engine      7-bit z time from the loader to the matrix
+associator_pkg   Width of the offset field
+================ ==========================================================
+
+The ECO sources are the frozen sources with the patches in ``eco/``
+applied in the order of their names by ``make eco-source``, which writes
+them to ``build/eco/source``. ``designs/pair_engine_eco.json`` and
+``designs/associator_eco.json`` describe the ECO release for synthesis,
+the bench and sign-off.
+
+The ECO release has been linted, synthesized and simulated at RTL only. It
+has not been placed into the routed partition, so the views of section 2
+and the sign-off figures are still those of the frozen release. The 12 new
+flip-flops must join the engine's scan chains, and the timing of the adder
+must be checked on the routed partition.

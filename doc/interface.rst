@@ -92,23 +92,74 @@ constant within each mode (section 6.2), so they carry no delay budget.
 2.3 Point pin order
 -------------------
 
-The point pins are placed along one notch edge in the pin order of the link
-serializer, starting at the inner corner of the L. The order is given in
-the table below, with position 1 nearest the corner.
+The point output feeds the link serializer, which is placed in the
+northeast quadrant of the L. The 50 point pins stand on the notch's
+horizontal edge, the south edge of the serializer's quadrant, in the
+serializer's input order from the inner corner of the L eastwards. The
+order is given in the table below, with position 1 nearest the corner. Each
+``point_data`` row holds one field of the point word (section 4), with its
+low bit at the first position of the row and its high bit at the last. The
+direction is that of the associator's port.
 
-========== ===================================================
-Position   Pin
-========== ===================================================
-1          point_data[0]
-2          point_data[1]
-3 to 47    point_data[2] to point_data[46], in ascending order
-48         point_data[47]
-49         point_valid
-50         point_ready
-========== ===================================================
+========= ============ ======== ========= ===============
+Positions Port         Bits     Direction Field
+========= ============ ======== ========= ===============
+1-10      point_data   [9:0]    out       phi_strip
+11-20     point_data   [19:10]  out       z_strip
+21-26     point_data   [25:20]  out       time
+27-34     point_data   [33:26]  out       quality
+35-36     point_data   [35:34]  out       layer
+37-38     point_data   [37:36]  out       sector
+39-40     point_data   [39:38]  out       group
+41-48     point_data   [47:40]  out       tag
+49        point_valid           out
+50        point_ready           in
+========= ============ ======== ========= ===============
 
-The positions of the ring, clock and reset pins on the notch edges are set
-by the floorplan.
+The pins are on met2, 4.08 um apart and each moved to the nearest routing
+track. Position 1 is centred at x = 1,831.95 um and position 50 at
+x = 2,032.05 um, on the edge at y = 1,828 um. The pin list of the
+floorplan, ``flow/associator/point_pins.txt``, is generated from this table
+by ``flow/associator/point_order.py``, and ``flow/check_floorplan.py``
+holds the placed pins to its order. The positions of the ring, clock and
+reset pins on the notch edges are set by the floorplan.
+
+2.4 Link serializer input
+-------------------------
+
+The serializer's input is the point output seen from the serializer. Its
+signals are listed in the table below, with the direction seen from the
+serializer.
+
+============ ===== ========= ==============================================
+Signal       Width Direction Function
+============ ===== ========= ==============================================
+point_data   48    in        Point word, all bits in parallel
+point_valid  1     in        Word valid, held until the word is taken
+point_ready  1     out       The serializer takes the word
+============ ===== ========= ==============================================
+
+The word is the 48-bit point word of section 4, whose format is defined in
+the Strip Hit Associator specification, section 5. ``point_data[0]`` (bit
+0 of ``phi_strip``) is at position 1 of the pin order and
+``point_data[47]`` (bit 7 of ``tag``) at position 48. The handshake runs
+on ``core_clk`` and follows the rules below.
+
+* A word is transferred at a rising edge of ``core_clk`` at which
+  ``point_valid`` and ``point_ready`` are both high.
+* ``point_valid`` and ``point_data`` leave registers. Once
+  ``point_valid`` is high, the word and its valid are held until the word
+  is transferred. Only a core reset lowers ``point_valid`` without a
+  transfer (section 7).
+* ``point_valid`` never waits for ``point_ready``, and the serializer can
+  raise or lower ``point_ready`` in any cycle, also before a word is
+  offered.
+* While ``point_ready`` stays high, a word can be transferred in every
+  cycle. While it is low, the merger holds its output, and each engine
+  stops sending once its merger queue is full.
+
+``point_ready`` ends at the merger's output register and queue pointers
+within the budget of section 2.2.
 
 3. Hit streams
 ==============
@@ -304,12 +355,22 @@ Register     Bits     Field            Reset Meaning
 ============ ======== ================ ===== ===========================================
 cut_layer l  [5:0]    time_window      4     Largest accepted time difference
 cut_layer l  [15:8]   amp_window       32    Largest accepted amplitude difference
-cut_layer l  [23:16]  spare            0     Carried to the engines, not used
+cut_layer l  [19:16]  time_offset      0     Signed z-time offset, -8 to +7 (ECO release)
+cut_layer l  [23:20]  spare            0     Carried to the engines, not used
 control      [0]      dispatch_enable  1     Layer windows are dispatched while set
 ============ ======== ================ ===== ===========================================
 
+The time offset belongs to the ECO release of the design. It is in two's
+complement and is added to the z time of the layer's hits before the time
+test, as given in the Strip Hit Associator specification, section 4.9. The
+frozen release leaves bits [23:16] unread and carries them to the engines
+as a spare byte.
+
 A change of the cuts is applied by each engine from the next layer window
-that starts loading after the change has reached the core (section 7).
+that starts loading after the change has reached the core (section 7). The
+time offset travels in the same register and cut copy as the time window,
+so an offset and a time window carried by the same exchange are applied
+from the same layer window.
 
 5.4 Status fields
 -----------------
@@ -442,7 +503,7 @@ load_z           32    in        yes        Z hit word
 load_credit      1     out       yes        One pulse per freed input buffer
 cut_time         24    in        yes        Time window of layer l at [6l+5:6l]
 cut_amplitude    32    in        yes        Amplitude window of layer l at [8l+7:8l]
-cut_spare        32    in        no         Spare field of layer l at [8l+7:8l], unread
+cut_spare        32    in        yes        Spare byte of layer l at [8l+7:8l]
 point_valid      1     out       yes        Point valid
 point_data       46    out       yes        Engine point word
 point_credit     1     in        yes        One pulse per point taken by the merger
@@ -452,7 +513,9 @@ scan_in          5     in        yes        Chain inputs, inserted by the flow
 scan_out         5     out       yes        Chain outputs, inserted by the flow
 ================ ===== ========= ========== ==============================================
 
-``cut_spare`` is brought to the engine pins for a later change of the time
-offset, and no register is connected to it in the present design. The load
-protocol and credits, the point credits and the engine point word are given
+``cut_spare`` lands on a register at the engine's port in both releases. In
+the ECO release the engine reads the time offset of layer ``l`` from
+``cut_spare[8l+3:8l]`` (Strip Hit Associator specification, section 4.9),
+and bits [8l+7:8l+4] stay unread. The frozen release reads none of its
+bits. The load protocol and credits, the point credits and the engine point word are given
 in the Strip Hit Associator specification, sections 4.4 to 4.7.

@@ -34,21 +34,79 @@ layer window needs more than the 8 cycles that the throughput target
 allows. The engines are instantiated with no parameter override.
 
 N is set to 6, the value in the supported range whose engine comes nearest
-the planned 16,000 cells. The flow's synthesis (delay-driven mapping, before
-scan and repair) counted the engine at each value as given below.
+the first estimate of 16,000 cells. The flow's synthesis of the RTL frozen
+at commit 4c2811b (delay-driven mapping, before scan and repair) counts the
+engine at each value as given below.
 
 === ================ ===================
 N   Engine cells     Engine cell area
 === ================ ===================
-6   21,072           0.149 mm2
-7   28,422           0.196 mm2
-8   36,451           0.251 mm2
+6   21,517           0.150 mm2
+7   28,233           0.198 mm2
+8   37,035           0.253 mm2
 === ================ ===================
 
-The engine stays above its planned size at every N. The crossing holds N x N
-evaluators and 2N rows and columns of N(N-1)/2 ordering comparators, so it
-grows with the square of N as planned, but from a larger base than the plan
-assumed.
+The engine stays above the first estimate at every N. The crossing holds N
+x N evaluators and 2N rows and columns of N(N-1)/2 ordering comparators, so
+it grows with the square of N as expected, but from a larger base than the
+estimate assumed.
+
+The planned sizes are the counts of the same synthesis at N = 6, rounded.
+They are given in the table below against the first estimates. The top's
+count leaves out the eight banks and the four engines, and the total holds
+the top and its four engines.
+
+============== ================ ============== ================
+Level          First estimate   Planned size   Synthesis count
+============== ================ ============== ================
+pair_engine    16,000           21,500         21,517
+associator     12,000           29,000         28,925
+Total          76,000           115,000        114,993
+============== ================ ============== ================
+
+The top's cells are divided among its units as given in the table below. A
+combinational cell is counted with the unit whose registers it feeds, or,
+where it feeds registers of two units, with the unit whose registers drive
+it. The 51 clock gates are counted with their units but not as flip-flops.
+
+===================== ============== ======== ========== =========================================
+Unit                  Instances      Cells    Flip-flops Size set by
+===================== ============== ======== ========== =========================================
+Window builders       u_builder0-7   12,255   3,048      64 list counts of 4 bits per stream
+                                                         (four slots of 16 lists) with their
+                                                         next-count logic, the 32-bit input
+                                                         register and four 8-bit slot tags
+Dispatchers           u_dispatch0-3  12,048   536        Selection of both views' 64 list counts
+                                                         and 16 ended flags by slot, the empty
+                                                         flags of all slots, two searches over
+                                                         16 lists and the count select of the
+                                                         header
+Point merger          u_merger       2,337    819        Four queues of four 46-bit points, the
+                                                         head select of each queue and the
+                                                         select into the 48-bit output register
+Ring node             u_ring         1,436    460        Status copy of twelve 16-bit counters,
+                                                         cut and control registers and their
+                                                         holding register (89 bits each), the
+                                                         read multiplexer and the 32-bit read
+                                                         shift register
+Crossing, core side   u_sync         295      286        Status holding register (192 bits) and
+                                                         the core's cut copy (89 bits)
+Bank read registers   u_bank0-7      540      256        32-bit read register of each bank with
+                                                         its load enable
+Reset synchronizers   u_core_reset,  5        4          Two stages each and the test-mode bypass
+                      u_ring_reset
+Tie cells and buffers none           9        0          Tie cells for 0 and 1, and a buffer on
+                                                         each of scan_out[26:20], which stay tied
+                                                         low until the top's chains are stitched
+Total                                28,925   5,409
+===================== ============== ======== ========== =========================================
+
+The window builders and the dispatchers hold 84% of the top's cells. Each
+builder keeps the list counts of all four slots in flip-flops, and the
+dispatcher of its group selects them in logic in every cycle to find the
+next layer window, so the slot state costs registers in the builder and
+wide multiplexers in the dispatcher. The merger's queues and the
+configuration copies are mostly registers of the widths above.
 
 2. Hit streams
 ==============
@@ -205,11 +263,18 @@ For phi hit ``i`` and z hit ``j`` of a layer window (both within their
 list's count), with the cuts of the layer taken when the layer window
 starts loading:
 
-* dt = \|time_phi - time_z\|, from 0 to 63.
+* dt = \|time_phi - (time_z + offset)\|, from 0 to 71, where offset is
+  the layer's time offset of section 4.9.
 * da = \|amplitude_phi - amplitude_z\|, from 0 to 255.
 * The pair is a candidate when dt <= cut time window and
   da <= cut amplitude window.
 * quality = 255 - min(255, 4*dt + floor(da / 2)).
+
+The time offset belongs to the ECO release of the design. The frozen release
+leaves the spare byte of the cut registers unread, so its offset is 0 and dt
+runs from 0 to 63. Both the time test and the quality use the adjusted dt,
+compared exactly as integers. A pair with dt of 64 or more is never a
+candidate, because the time window is at most 63.
 
 4.2 Ghost resolution
 --------------------
@@ -254,6 +319,10 @@ Bits     Field        Meaning
 [45:38]  tag          Window tag
 ======== ============ ====================================================
 
+The strip and time fields are the hits' own values. The point carries no z
+time, and the time offset of section 4.9 changes no field of the point
+other than through the quality.
+
 4.5 Engine stages
 -----------------
 
@@ -297,7 +366,66 @@ the merger drains it every cycle.
 The cut ports carry all four layers' cut registers from the core copy
 (section 8). The engine registers them and takes the layer's values when a
 layer window's first word arrives, so a change takes effect between layer
-windows. ``cut_spare`` is not read by the frozen design.
+windows. The values taken are those on the cut ports in the cycle in which
+the first word is on the load port, and they hold for the whole layer
+window. The frozen release reads nothing of ``cut_spare``. The ECO release
+reads the time offset of layer ``l`` from ``cut_spare[8l+3:8l]`` together
+with the other cuts (section 4.9).
+
+4.9 Time offset
+---------------
+
+The ECO release of the design adds a signed time offset for each layer,
+which is added to the z time before the time test to cover differences in
+cable delay between the two views. The frozen release leaves the spare byte
+of the cut registers unread and behaves as if every offset were 0.
+
+The offset of layer ``l`` is bits [19:16] of ``cut_layer l`` (section 9.3),
+which reach the engine on ``cut_spare[8l+3:8l]``. It is in two's
+complement, from -8 to +7 units of hit time, and its reset value is 0.
+Bits [23:20] stay spare and are not read.
+
+The engine adds the layer's offset to the z time of every z hit of the
+layer window in the registered z-time stage of its load port, with no wrap.
+The adjusted z time runs from -8 (z time 0, offset -8) to 70 (z time 63,
+offset +7). Its 79 values need 7 bits, and it is held as the sum modulo
+128 with the codes given in the table below. Codes 71 to 119 never occur.
+With a zero offset the code is the hit's z time.
+
+============== ==============
+Adjusted z     Code
+============== ==============
+0 to 70        0 to 70
+-8 to -1       120 to 127
+============== ==============
+
+Examples of the time test of section 4.1 with a time window of 4 are given
+in the table below.
+
+======== ====== ====== ========== ==== ==========
+phi time z time Offset Adjusted z dt   Candidate
+======== ====== ====== ========== ==== ==========
+10       3      +3     6          4    yes
+10       2      +3     5          5    no
+3        0      -1     -1         4    yes
+0        0      -8     -8         8    no
+63       63     +7     70         7    no
+======== ====== ====== ========== ==== ==========
+
+The offset travels with the layer's time window and amplitude window in
+the same cut register, the same holding register of the exchange and the
+same core cut copy (section 8.1), so an offset and a time window carried by
+the same exchange take effect together. The engine takes the offset with
+the other cuts of section 4.8 and applies it to every z hit of the layer
+window. A changed offset therefore applies from the first layer window of
+its layer whose first word is on the engine's load port after the exchange
+that carries it has loaded the core's cut copy, and never from within a
+layer window.
+
+The offsets reset to 0 with the other cut fields, in the ring registers on
+``ring_rst_n`` and in the core's cut copy on ``core_rst_n``. The adder adds
+no cycle to any stage. With every offset at 0 the ECO release behaves
+exactly as the frozen release, cycle for cycle.
 
 5. Point output
 ===============
@@ -524,15 +652,22 @@ Bits       Field          Meaning
 ========== ============== ================================================
 [5:0]      time_window    Largest accepted time difference (reset 4)
 [15:8]     amp_window     Largest accepted amplitude difference (reset 32)
-[23:16]    spare          Reserved for later cuts, carried to the engines
+[19:16]    time_offset    Signed z-time offset, -8 to +7, ECO release only
+                          (reset 0)
+[23:20]    spare          Reserved, carried to the engines and not read
 ========== ============== ================================================
+
+The frozen release reads none of bits [23:16] and carries them to the
+engines as a spare byte. The ECO release reads ``time_offset`` as given in
+section 4.9.
 
 The control register has one field, ``dispatch_enable`` in bit 0 (reset
 1). While it is 0, no layer window is dispatched, and the streams stop
 once all slots are full.
 
 The engines receive ``cut_time[6l+5:6l]``, ``cut_amplitude[8l+7:8l]`` and
-``cut_spare[8l+7:8l]`` for layer ``l``.
+``cut_spare[8l+7:8l]`` for layer ``l``, with ``time_offset`` in
+``cut_spare[8l+3:8l]``.
 
 9.4 Status registers
 --------------------
