@@ -5,7 +5,7 @@
 THREADS ?= 4
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 
-.PHONY: all test ci model-check sizes bench engine top views handoff signoff engine-early-views eco-source clean
+.PHONY: all test ci model-check sizes bench engine top views handoff signoff engine-early-views eco eco-engine eco-top eco-source clean
 
 all: top
 
@@ -68,6 +68,25 @@ top: engine
 
 ECO_SOURCE := build/eco/source
 
+# The ECO's levels build in folders of their own beside the frozen ones.
+# The engine takes the changed cones into its frozen database; the top
+# keeps its own and takes the new engine views, repaired where they break
+# its timing.
+ECO_ENGINE_FLOW := $(FLOW) DESIGN=pair_engine BUILD_DIR=build/pair_engine_eco \
+  DESIGN_JSON=designs/pair_engine_eco.json ECO_BASE=build/pair_engine ECO_STAGE=netlist ROUTE_REPAIR=1
+ECO_TOP_FLOW    := $(FLOW) DESIGN=associator BUILD_DIR=build/associator_eco \
+  DESIGN_JSON=designs/associator_eco.json ECO_BASE=build/associator ECO_STAGE=repair \
+  ENGINE_VIEWS=build/pair_engine_eco/views ENGINE_GDS=build/pair_engine_eco/views/pair_engine.gds \
+  ROUTE_ANTENNA_ROUNDS=2
+
+eco: eco-top
+
+eco-engine: engine eco-source
+	$(ECO_ENGINE_FLOW) final views
+
+eco-top: top eco-engine
+	$(ECO_TOP_FLOW) final
+
 eco-source:
 	rm -rf $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
@@ -103,7 +122,7 @@ handoff: top
 
 SIGNOFF_OUT := build/signoff
 
-signoff: top
+signoff: top eco
 	bash signoff/run_all.sh $(SIGNOFF_OUT) $(THREADS)
 
 clean:

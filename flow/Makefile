@@ -77,7 +77,7 @@ ifeq ($(.DEFAULT_GOAL),)
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place cts grt route repair repair_2 fill final gds views ci image route_image clean-design
+.PHONY: FORCE synth floorplan pdn place cts grt route repair repair_2 eco fill final gds views ci image route_image pictures clean-design
 
 $(BUILD_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(VIEW_DIR):
 	mkdir -p $@
@@ -134,6 +134,43 @@ $(eval $(call stage_rule,5_4_repair_2,$(BUILD_DIR)/5_4_repair.odb,$(FLOW_DIR)/sc
 # round and 2 after two
 ROUTE_REPAIR ?= 1
 FILL_INPUT   := $(BUILD_DIR)/$(if $(filter 2,$(ROUTE_REPAIR)),5_4_repair_2,$(if $(filter 1,$(ROUTE_REPAIR)),5_4_repair,5_3_route)).odb
+
+# ECO on a frozen routed database
+# With ECO_BASE naming the frozen design's build folder, the build folder
+# holds the change: the patched sources' synthesis, then the ECO stage on
+# the frozen final database and its extraction, whose result is filled and
+# finished as a routed design is. ECO_STAGE=netlist copies the changed
+# logic cones into the database (eco.py), and ECO_STAGE=repair only repairs
+# what the new views of the blocks inside it break (repair.tcl).
+ECO_BASE  ?=
+ECO_STAGE ?= netlist
+ifneq ($(ECO_BASE),)
+FILL_INPUT := $(BUILD_DIR)/7_eco.odb
+ECO_FROZEN := $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.ss.spef $(ECO_BASE)/6_final.tt.spef $(ECO_BASE)/6_final.ff.spef
+
+$(BUILD_DIR)/%_synth.json: $(BUILD_DIR)/%_synth.v
+	$(YOSYS) -q -p "read_verilog $<; write_json $@"
+
+$(BUILD_DIR)/frozen_synth.json: $(ECO_BASE)/1_synth.v | $(BUILD_DIR)
+	$(YOSYS) -q -p "read_verilog $<; write_json $@"
+
+ifeq ($(ECO_STAGE),netlist)
+$(STAMP_DIR)/7_eco: $(ECO_FROZEN) $(BUILD_DIR)/1_synth.v $(LAYER_RC) FORCE | $(STAMP_DIR)
+	$(STAMP) $@ $(ECO_FROZEN) $(ECO_BASE)/1_synth.v $(BUILD_DIR)/1_synth.v $(DESIGN_CONFIG) $(COMMON_TCL) \
+	  $(FLOW_DIR)/scripts/eco.py $(FLOW_DIR)/scripts/eco_route.tcl $(TIMING_INPUTS) $(MACRO_VIEWS) \
+	  --value "THREADS=$(ROUTE_THREADS)" --value "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" \
+	  --value "ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)"
+
+$(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco $(BUILD_DIR)/1_synth.json $(BUILD_DIR)/frozen_synth.json | $(LOG_DIR) $(REPORT_DIR)
+	STAGE_IN=$(ECO_BASE)/6_final.odb STAGE_OUT=$@ STAGE=7_eco ECO_SPEF_BASE=$(ECO_BASE)/6_final \
+	  ECO_JSON=$(BUILD_DIR)/1_synth.json ECO_FROZEN_JSON=$(BUILD_DIR)/frozen_synth.json \
+	  $(OPENROAD) -python -no_splash -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/scripts/eco.py \
+	  > $(LOG_DIR)/7_eco.log 2>&1 || { tail -n 30 $(LOG_DIR)/7_eco.log; exit 1; }
+	$(CHECK_LOG) $(LOG_DIR)/7_eco.log
+else
+$(eval $(call stage_rule,7_eco,$(ECO_BASE)/6_final.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(ECO_FROZEN),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+endif
+endif
 $(eval $(call stage_rule,5_5_fill,$(FILL_INPUT),$(FLOW_DIR)/scripts/fill.tcl,$(OPENROAD_RUN),))
 $(eval $(call stage_rule,6_final,$(BUILD_DIR)/5_5_fill.odb,$(FLOW_DIR)/scripts/final.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 
@@ -163,6 +200,7 @@ route:     $(BUILD_DIR)/5_3_route.odb
 repair:    $(BUILD_DIR)/5_4_repair.odb
 repair_2:  $(BUILD_DIR)/5_4_repair_2.odb
 fill:      $(BUILD_DIR)/5_5_fill.odb
+eco:       $(BUILD_DIR)/7_eco.odb
 final:     $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/6_final_setup.rpt
 
 # Extraction
@@ -255,6 +293,19 @@ $(BUILD_DIR)/$(IMAGE_STAGE).png: $(BUILD_DIR)/$(IMAGE_STAGE).odb | $(LOG_DIR)
 	  klayout -zz -r $(FLOW_DIR)/scripts/image.py >> $(LOG_DIR)/image.log 2>&1
 
 image: $(BUILD_DIR)/$(IMAGE_STAGE).png
+
+# Cells coloured by unit on the final database, and congestion at global
+# route, for the run records
+$(BUILD_DIR)/6_final_units.png: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/scripts/unit_image.py | $(LOG_DIR)
+	$(PYTHON_RUN) $(FLOW_DIR)/scripts/unit_image.py $< $@ > $(LOG_DIR)/unit_image.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/unit_image.log; exit 1; }
+
+$(BUILD_DIR)/5_2_grt_congestion.png: $(BUILD_DIR)/5_2_grt.odb $(FLOW_DIR)/scripts/congestion_image.py \
+    $(FLOW_DIR)/scripts/unit_image.py | $(LOG_DIR)
+	$(PYTHON_RUN) $(FLOW_DIR)/scripts/congestion_image.py $< $@ > $(LOG_DIR)/congestion_image.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/congestion_image.log; exit 1; }
+
+pictures: $(BUILD_DIR)/6_final_units.png $(BUILD_DIR)/5_2_grt_congestion.png
 
 $(BUILD_DIR)/6_final_route.png: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/scripts/route_image.py | $(LOG_DIR)
 	IMAGE_GDS=$< IMAGE_OUT=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \

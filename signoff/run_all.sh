@@ -30,34 +30,50 @@ step() {
     fi
 }
 
-engine=build/pair_engine
-top=build/associator
+# Sign-off command at each level, frozen and after the ECO
+step signoff_engine     signoff run signoff/pair_engine.toml     --out "$out/pair_engine"     -j "$threads"
+step signoff_top        signoff run signoff/associator.toml      --out "$out/associator"      -j "$threads"
+step signoff_engine_eco signoff run signoff/pair_engine_eco.toml --out "$out/pair_engine_eco" -j "$threads"
+step signoff_top_eco    signoff run signoff/associator_eco.toml  --out "$out/associator_eco"  -j "$threads"
 
-# Sign-off command at each level
-step signoff_engine signoff run signoff/pair_engine.toml --out "$out/pair_engine" -j "$threads"
-step signoff_top    signoff run signoff/associator.toml  --out "$out/associator" -j "$threads"
+# Own checks of one release of both levels
+own_checks() {
+    local suffix=$1
+    local engine=build/pair_engine$suffix
+    local top=build/associator$suffix
 
-# Utilization over the core outline, the L at the top
-step utilization_engine python3 flow/check_floorplan.py "$engine/6_final.odb" pair_engine
-step utilization_top    python3 flow/check_floorplan.py "$top/6_final.odb" associator
+    # Utilization over the core outline, the L at the top
+    step utilization_engine$suffix python3 flow/check_floorplan.py "$engine/6_final.odb" pair_engine
+    step utilization_top$suffix    python3 flow/check_floorplan.py "$top/6_final.odb" associator
 
-# Scan shift through every chain on the final netlists
-step scan_engine python3 signoff/checks/scan_shift.py --level pair_engine \
-    --netlist "$engine/6_final.v" --chains "$engine/reports/scan_chains.rpt" --out "$out/scan_pair_engine"
-step scan_top    python3 signoff/checks/scan_shift.py --level associator \
-    --netlist "$top/6_final.v" --engine-netlist "$engine/6_final.v" \
-    --chains "$top/reports/scan_chains.rpt" --engine-chains "$engine/reports/scan_chains.rpt" \
-    --out "$out/scan_associator"
+    # Scan shift through every chain on the final netlists
+    step scan_engine$suffix python3 signoff/checks/scan_shift.py --level pair_engine \
+        --netlist "$engine/6_final.v" --chains build/pair_engine/reports/scan_chains.rpt \
+        --out "$out/scan_pair_engine$suffix"
+    step scan_top$suffix    python3 signoff/checks/scan_shift.py --level associator \
+        --netlist "$top/6_final.v" --engine-netlist "$engine/6_final.v" \
+        --chains build/associator/reports/scan_chains.rpt --engine-chains build/pair_engine/reports/scan_chains.rpt \
+        --out "$out/scan_associator$suffix"
+
+    # Flat timing and the top's clock tree across both levels
+    step flat_timing$suffix python3 signoff/checks/flat_timing.py --top-netlist "$top/6_final.v" \
+        --engine-netlist "$engine/6_final.v" \
+        --top-spef ss="$top/6_final.ss.spef" --top-spef tt="$top/6_final.tt.spef" --top-spef ff="$top/6_final.ff.spef" \
+        --engine-spef ss="$engine/6_final.ss.spef" --engine-spef tt="$engine/6_final.tt.spef" \
+        --engine-spef ff="$engine/6_final.ff.spef" --out "$out/flat_timing$suffix"
+
+    # The engine's port budgets at each of its four places in the top
+    step budgets$suffix python3 signoff/checks/budgets.py --top-odb "$top/6_final.odb" \
+        --top-spef "$top/6_final.ss.spef" --engine-odb "$engine/6_final.odb" \
+        --engine-spef "$engine/6_final.ss.spef" --engine-lib "$engine/views/pair_engine_ss_100C_1v60.lib" \
+        --out "$out/budgets$suffix"
+}
+
+own_checks ""
+own_checks _eco
 
 # Four-state simulation after reset
 step xprop bash signoff/checks/xprop.sh --out "$out/xprop"
-
-# Flat timing and the top's clock tree across both levels
-step flat_timing python3 signoff/checks/flat_timing.py --top-netlist "$top/6_final.v" \
-    --engine-netlist "$engine/6_final.v" \
-    --top-spef ss="$top/6_final.ss.spef" --top-spef tt="$top/6_final.tt.spef" --top-spef ff="$top/6_final.ff.spef" \
-    --engine-spef ss="$engine/6_final.ss.spef" --engine-spef tt="$engine/6_final.tt.spef" \
-    --engine-spef ff="$engine/6_final.ff.spef" --out "$out/flat_timing"
 
 echo "signoff:$failures"
 echo "signoff: $passed passed, $failed failed"

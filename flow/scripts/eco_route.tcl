@@ -1,0 +1,104 @@
+# ============================================================================
+# eco_route.tcl  repair, placement and routing of an ECO's changes
+# ============================================================================
+# Sourced by eco.py once the patch is in the database, inside the session
+# that started the incremental global route.
+
+set reports $::env(REPORT_DIR)
+set_propagated_clock [all_clocks]
+
+# Parasitics
+# Unchanged nets keep the frozen design's extraction, and the patch's nets
+# get an estimate.
+estimate_parasitics -placement
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $::env(ECO_SPEF_BASE).$corner.spef
+}
+report_stage 7_eco_before
+
+# Repair of the new paths
+set snapshot {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set snapshot [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin [design_setting eco_slew_margin 10] -cap_margin [design_setting eco_cap_margin 10]
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+}
+repair_timing -hold -hold_margin [design_setting eco_hold_margin 0.02] -allow_setup_violations \
+  -max_buffer_percent [design_setting hold_buffer_percent 20]
+
+# Only new, repaired and resized cells move
+set movable {}
+foreach name $::eco_new {
+  dict set movable $name 1
+}
+set statuses {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $movable $name] || ![dict exists $snapshot $name]
+      || [dict get $snapshot $name] ne [[$inst getMaster] getName]} {
+    dict set movable $name 1
+    continue
+  }
+  dict set statuses $name [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {name status} $statuses {
+  [[ord::get_db_block] findInst $name] setPlacementStatus $status
+}
+check_placement -verbose
+puts "eco: [dict size $movable] cells placed"
+
+# Wires of the changed nets
+set touched {}
+foreach name $::eco_touched {
+  dict set touched $name 1
+}
+foreach name [dict keys $movable] {
+  set inst [[ord::get_db_block] findInst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+# Detailed route and antennas
+set route_options [list -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+detailed_route {*}$route_options
+set round 0
+while {[check_antennas] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
+  repair_antennas -iterations 5 -ratio_margin [design_setting antenna_ratio_margin 30] \
+    {*}[design_setting antenna_route_options {}]
+  detailed_route {*}$route_options
+  incr round
+}
+set violations 0
+if {[file exists $reports/7_eco_drc.rpt]} {
+  set handle [open $reports/7_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+puts "route violations $violations"
+puts "antenna nets [check_antennas -report_file $reports/7_eco_antenna.rpt]"
+if {![design_is_routed]} {
+  check_fail "design is not fully routed"
+}
+
+estimate_parasitics -global_routing
+report_stage 7_eco
+global_connect
+check_supplies
+check_done
+write_stage

@@ -1,0 +1,81 @@
+# ============================================================================
+# pair_engine_eco.toml  sign-off of the partition after the late change
+# ============================================================================
+
+include  = "signoff/pair_engine.limits.toml"
+design   = "designs/pair_engine_eco.json"
+patience = 2
+
+# The patched sources' synthesis, copied into the frozen database by the ECO
+[files]
+synth = "build/pair_engine_eco/1_synth.v"
+odb   = "build/pair_engine_eco/6_final.odb"
+gds   = "build/pair_engine_eco/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Frozen design
+# ----------------------------------------------------------------------------
+# The top holds four copies of the engine in a fixed floorplan, so its
+# outline and pins stay exactly as they were signed off.
+
+[frozen]
+start  = "build/pair_engine/6_final.odb"
+keep   = ["pins", "pin_order", "outline"]
+reason = "the time offset goes in by ECO on the signed-off engine, whose outline and pins the top's floorplan holds"
+
+# The bench tests the engine where it stands, beside the top's SRAMs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pair_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pair_engine.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The top takes 60% of the period at data ports and 50% at scan ports.
+
+[[timing.port]]
+name       = ["scan_en", "scan_in*", "scan_out*"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "sky130_fd_sc_hd__buf_2"
+load_ff    = 10
+
+[[timing.port]]
+name       = ["*"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "sky130_fd_sc_hd__buf_2"
+load_ff    = 10
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the scan chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+# Bits [31:28] of a hit word (tag_pair, list_end and window_end) are used by
+# the window builder. The engine takes the tag from load_tag instead.
+
+[[allow]]
+what   = "unread_input"
+names  = ["load_phi[28]", "load_phi[29]", "load_phi[30]", "load_phi[31]",
+          "load_z[28]", "load_z[29]", "load_z[30]", "load_z[31]"]
+reason = "hit word control bits are consumed by the window builder, and the engine takes its tag from load_tag"
