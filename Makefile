@@ -98,20 +98,26 @@ eco-source:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# GDS, abstract, Liberty a corner, netlist, SPEF a corner and the SDC of the
-# routed top, gathered in one folder.
+# Each level, frozen and after the ECO, in a folder of its own: GDS, LEF,
+# netlist, Liberty and SPEF a corner, and the SDC of each mode.
 
 HANDOFF := build/handoff
 
-handoff: top
-	$(TOP_FLOW) VIEW_SOURCE=6_final views
-	mkdir -p $(HANDOFF)
-	cp build/associator/6_final.gds $(HANDOFF)/associator.gds
-	cp build/associator/6_final.v $(HANDOFF)/associator.v
-	for corner in ss tt ff; do cp build/associator/6_final.$$corner.spef $(HANDOFF)/associator.$$corner.spef; done
-	cp build/associator/views/associator.lef build/associator/views/associator_*.lib $(HANDOFF)/
-	cp constraints/associator.sdc $(HANDOFF)/associator.sdc
-	ls -l $(HANDOFF)
+define handoff_level
+	$(1) VIEW_SOURCE=6_final views handoff_sdc
+	rm -rf $(HANDOFF)/$(2) && mkdir -p $(HANDOFF)/$(2)
+	cp $(3)/6_final.gds $(HANDOFF)/$(2)/$(4).gds
+	cp $(3)/6_final.v $(HANDOFF)/$(2)/$(4).v
+	cp $(3)/views/$(4).lef $(3)/views/$(4)_*.lib $(3)/views/$(4)_func.sdc $(3)/views/$(4)_shift.sdc $(HANDOFF)/$(2)/
+	for corner in ss tt ff; do cp $(3)/6_final.$$corner.spef $(HANDOFF)/$(2)/$(4).$$corner.spef; done
+endef
+
+handoff: top eco
+	$(call handoff_level,$(ENGINE_FLOW),pair_engine,build/pair_engine,pair_engine)
+	$(call handoff_level,$(TOP_FLOW),associator,build/associator,associator)
+	$(call handoff_level,$(ECO_ENGINE_FLOW),pair_engine_eco,build/pair_engine_eco,pair_engine)
+	$(call handoff_level,$(ECO_TOP_FLOW),associator_eco,build/associator_eco,associator)
+	ls -lR $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Sign-off

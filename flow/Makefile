@@ -77,7 +77,7 @@ ifeq ($(.DEFAULT_GOAL),)
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place cts grt route repair repair_2 eco fill final gds views ci image route_image pictures clean-design
+.PHONY: FORCE synth floorplan pdn place cts grt route repair repair_2 eco fill final gds views ci image route_image pictures handoff_sdc clean-design
 
 $(BUILD_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(VIEW_DIR):
 	mkdir -p $@
@@ -266,6 +266,18 @@ $(VIEW_DIR)/$(DESIGN).v: $(BUILD_DIR)/6_final.odb | $(VIEW_DIR)
 	cp $(BUILD_DIR)/6_final.v $@
 
 views: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_LIBS) $(VIEW_LAYOUT)
+
+# The SDC of each sign-off mode with its port budgets resolved on the
+# routed tree, for the level above
+HANDOFF_SDCS := $(VIEW_DIR)/$(DESIGN)_func.sdc $(VIEW_DIR)/$(DESIGN)_shift.sdc
+
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.ss.spef $(SDC_FILE) \
+    $(FLOW_DIR)/scripts/handoff_sdc.tcl | $(VIEW_DIR) $(LOG_DIR)
+	STAGE_IN=$< SIGNOFF_MODE=$* SDC_OUT=$@ $(OPENROAD_RUN) $(FLOW_DIR)/scripts/handoff_sdc.tcl \
+	  > $(LOG_DIR)/handoff_sdc_$*.log 2>&1 || { tail -n 30 $(LOG_DIR)/handoff_sdc_$*.log; exit 1; }
+	$(CHECK_LOG) $(LOG_DIR)/handoff_sdc_$*.log
+
+handoff_sdc: $(HANDOFF_SDCS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -369,12 +369,8 @@ def sweep(block, touched):
                             odb.dbInst_destroy(load.getInst())
             odb.dbInst_destroy(inst)
             removed += 1
-    for net in list(block.getNets()):
-        if net.getSigType() in ("POWER", "GROUND"):
-            continue
-        if not net.getITerms() and not net.getBTerms():
-            touched.discard(net.getName())
-            odb.dbNet_destroy(net)
+    # Nets left with no pin are destroyed once the incremental route has
+    # ended (eco_route.tcl), since the router still holds them as changed
     return removed
 
 
@@ -476,7 +472,7 @@ if __name__ == "__main__":
     def tcl_list(names):
         return "[list " + " ".join("{" + name + "}" for name in sorted(names)) + "]"
 
-    design.evalTclString(f"set ::eco_touched {tcl_list(n for n in patch.touched if block.findNet(n) is not None)}")
+    design.evalTclString(f"set ::eco_touched {tcl_list(n for n in patch.touched if block.findNet(db_name(n)) is not None or block.findNet(n) is not None)}")
     design.evalTclString(f"set ::eco_new {tcl_list(inst.getName() for inst in new_cells)}")
     report = pathlib.Path(environment["REPORT_DIR"]) / "7_eco.rpt"
     report.write_text("\n".join(report_lines) + "\n")

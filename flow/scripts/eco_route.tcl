@@ -74,6 +74,17 @@ foreach name [dict keys $touched] {
 puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 
+# Nets that the patch left with no pin
+set empty 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0
+      && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr empty
+  }
+}
+puts "eco: $empty empty nets removed"
+
 # Detailed route and antennas
 set route_options [list -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_options
