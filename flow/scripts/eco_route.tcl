@@ -72,7 +72,7 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt {*}$::eco_route_options
 
 # Nets that the patch left with no pin
 set empty 0
