@@ -53,7 +53,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/associator.py",
+  "model": "build/eco/source/model/associator.py",
   "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8", "pair_engine"],
   "platform": "sky130hd",
   "flow": {"config": "flow/associator/config.mk", "sdc": ["constraints/associator.sdc"]},

@@ -53,7 +53,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/associator.py",
+  "model": "build/eco/source/model/associator.py",
   "macros": [],
   "platform": "sky130hd",
   "flow": {"config": "flow/pair_engine/config.mk", "sdc": ["constraints/pair_engine.sdc"]},

@@ -125,11 +125,11 @@ $(eval $(call stage_rule,4_place,$(BUILD_DIR)/4_2_scan.odb,$(FLOW_DIR)/scripts/p
 $(eval $(call stage_rule,5_1_cts,$(BUILD_DIR)/4_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/geometry.tcl $(wildcard $(DESIGN_DIR)/clock_tree.tcl)))
 $(eval $(call stage_rule,5_2_grt,$(BUILD_DIR)/5_1_cts.odb,$(FLOW_DIR)/scripts/grt.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 $(eval $(call stage_rule,5_3_route,$(BUILD_DIR)/5_2_grt.odb,$(FLOW_DIR)/scripts/route.tcl,$(ROUTE_RUN),$(TIMING_INPUTS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
-$(eval $(call stage_rule,5_4_repair,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(ROUTE_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+$(eval $(call stage_rule,5_4_repair,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(ROUTE_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 # A second ECO round reads the extraction of the first, since the nets
 # that the first round made were sized on an estimate.
 REPAIR_SPEFS := $(BUILD_DIR)/5_4_repair.ss.spef $(BUILD_DIR)/5_4_repair.tt.spef $(BUILD_DIR)/5_4_repair.ff.spef
-$(eval $(call stage_rule,5_4_repair_2,$(BUILD_DIR)/5_4_repair.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(REPAIR_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+$(eval $(call stage_rule,5_4_repair_2,$(BUILD_DIR)/5_4_repair.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(REPAIR_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 # ROUTE_REPAIR=0 fills the routed database as it stands, 1 after one ECO
 # round and 2 after two
 ROUTE_REPAIR ?= 1
@@ -168,7 +168,7 @@ $(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco $(BUILD_DIR)/1_synth.json $(BUILD_DIR
 	  > $(LOG_DIR)/7_eco.log 2>&1 || { tail -n 30 $(LOG_DIR)/7_eco.log; exit 1; }
 	$(CHECK_LOG) $(LOG_DIR)/7_eco.log
 else
-$(eval $(call stage_rule,7_eco,$(ECO_BASE)/6_final.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(ECO_FROZEN),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+$(eval $(call stage_rule,7_eco,$(ECO_BASE)/6_final.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(ECO_FROZEN),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 endif
 endif
 $(eval $(call stage_rule,5_5_fill,$(FILL_INPUT),$(FLOW_DIR)/scripts/fill.tcl,$(OPENROAD_RUN),))

@@ -38,6 +38,13 @@ step sizes         bash tests/check_sizes.sh
 step bench_top     signoff run signoff/associator.toml  --only lock,design,bench,coverage,mutants --out $out/signoff_associator -j "$threads"
 step bench_engine  signoff run signoff/pair_engine.toml --only lock,design,bench,mutants --out $out/signoff_pair_engine -j "$threads"
 
+# The late change on a patched copy of the sources
+step eco_source    make eco-source
+step bench_eco     signoff run signoff/associator_eco.toml --only lock,design,bench --out $out/signoff_associator_eco -j "$threads"
+
+# Point pin order against the serializer's interface description
+step point_order   python3 flow/associator/point_order.py --check
+
 # Four-state simulation of the control outputs after reset
 step xprop         bash signoff/checks/xprop.sh --out $out/xprop
 

@@ -151,6 +151,11 @@ set macro_input_clearance 12
 # Run 6), is no longer a path to repair.
 set eco_setup_repair 1
 set eco_setup_margin 0.2
+# The ECO lifts test_mode's case analysis for repair_design and balances the
+# gated groups on the extraction to within 0.2 ns of the registers' mean
+# (see repair.tcl).
+set eco_held_ports      {test_mode 0}
+set eco_gated_tolerance 0.2
 # Tree buffers whose output slew exceeds 0.6 ns at ss take clkbuf_16 in the
 # ECO (see repair.tcl); the SDC limits clock slew to 0.75 ns.
 set eco_clock_slew 0.6

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/checks.tcl
+source $::env(FLOW_DIR)/scripts/clock_groups.tcl
 
 set ::clock_tree_built 1
 open_stage {ss tt ff}
@@ -41,7 +42,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 remove_fillers
 global_route -start_incremental
+# Ports held by case analysis
+# The resizer leaves a net alone whose value case analysis fixes: the top's
+# test_mode net ran from the south edge to the reset bypasses unbuffered,
+# with 2.76 ns of slew at ss (Associator Route, Run 8). Slew and
+# capacitance do not depend on that value, so a design may name ports that
+# repair_design takes with their case analysis lifted.
+set held_ports [design_setting eco_held_ports {}]
+dict for {port value} $held_ports {
+  unset_case_analysis [get_ports $port]
+}
 repair_design -slew_margin [design_setting eco_slew_margin 10] -cap_margin [design_setting eco_cap_margin 10]
+dict for {port value} $held_ports {
+  set_case_analysis $value [get_ports $port]
+}
+
 # Clock buffers over the slew limit
 # Repair leaves clock nets alone. On the top a buffer of the gates' tree
 # (clkbuf_8) drove 0.54 pF of trunk with 1.47 ns of slew at ss against the
@@ -67,6 +82,20 @@ if {$clock_bound ne ""} {
     }
   }
   puts "clock buffers upsized: $upsized"
+}
+
+# Gated groups on the extraction
+# The tree stage delays gated groups by the placement estimate, mapped to
+# the extraction of an earlier run. On the top the mapping of route 7 did
+# not hold for route 8's tree: the merger's queue registers, given four
+# stages each, arrived up to 0.67 ns after the mean of the port registers
+# at ss (Associator Route, Run 8). A design may take stages out of a chain,
+# or add them, wherever a gate's registers arrive further from the mean of
+# all registers than a tolerance on the extraction.
+set extra_touched {}
+set group_tolerance [design_setting eco_gated_tolerance ""]
+if {$group_tolerance ne ""} {
+  set extra_touched [balance_gated_groups $group_tolerance [design_setting cts_gated_delay_buffer sky130_fd_sc_hd__clkbuf_4]]
 }
 
 # Setup is repaired up to a margin that a design may set, since the clock
@@ -113,6 +142,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name $extra_touched {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 foreach net [dict values $touched] {
