@@ -72,10 +72,8 @@ ECO_SOURCE := build/eco/source
 # The engine takes the changed cones into its frozen database; the top
 # keeps its own and takes the new engine views, repaired where they break
 # its timing.
-# The engine's ECO routes at 4 threads, which a top's run leaves free.
 ECO_ENGINE_FLOW := $(FLOW) DESIGN=pair_engine BUILD_DIR=build/pair_engine_eco \
-  DESIGN_JSON=designs/pair_engine_eco.json ECO_BASE=build/pair_engine ECO_STAGE=netlist ROUTE_REPAIR=1 \
-  ROUTE_THREADS=4
+  DESIGN_JSON=designs/pair_engine_eco.json ECO_BASE=build/pair_engine ECO_STAGE=netlist ROUTE_REPAIR=1
 ECO_TOP_FLOW    := $(FLOW) DESIGN=associator BUILD_DIR=build/associator_eco \
   DESIGN_JSON=designs/associator_eco.json ECO_BASE=build/associator ECO_STAGE=repair \
   ENGINE_VIEWS=build/pair_engine_eco/views ENGINE_GDS=build/pair_engine_eco/views/pair_engine.gds \

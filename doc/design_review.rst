@@ -181,3 +181,49 @@ the cases that failed are listed in the table below.
 |      | so 10 wire pairs crossed per   |          |                                  |                                |
 |      | engine.                        |          |                                  |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
+
+4. Late change cases
+====================
+
+The late change adds the signed time offset of section 4.9 to the engine.
+It was checked again with concrete cases, and the cases that failed are
+listed in the table below. Neither calls for a change of the RTL patch,
+because both concern the checks that the patch is signed off against, and
+both are mended in the late change's test patch.
+
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| Case | Failing case                   | Severity | Fix                              | Covered by                     |
++======+================================+==========+==================================+================================+
+| E1   | The bench's model ignores      | serious  | The late change gets a test      | The late change's test patch:  |
+|      | time_offset, while the bench's |          | patch in eco/ beside its RTL     | test=ring on the patched       |
+|      | own cut writes put random      |          | patch. The bench's pair test     | sources, in CI (bench_eco) and |
+|      | values in bits [19:16]. On the |          | adds the offset of each cut      | in the ECO's sign-off runs.    |
+|      | patched sources 5 of the 12    |          | version to the z time (section   |                                |
+|      | bench runs of the late change  |          | 4.9), which makes the 12 runs    |                                |
+|      | fail (test=ring_reset,         |          | pass on the patched sources.     |                                |
+|      | both_resets, ghosts, ring and  |          | Directed layer windows put z     |                                |
+|      | random). In ring reset 0,      |          | times 0, 1, 62 and 63 with       |                                |
+|      | group 0, layer 3, the point of |          | offsets -8, -1, 0 and +7 at both |                                |
+|      | phi strip 363 and z strip 11   |          | edges of a time window, with a   |                                |
+|      | comes with quality 232 where   |          | different offset on each layer.  |                                |
+|      | the model expects 244. With    |          |                                  |                                |
+|      | bits [19:16] cleared in those  |          |                                  |                                |
+|      | writes, all 12 runs pass.      |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| E2   | The reference model takes dt   | serious  | The model's pair test adds the   | The late change's test patch:  |
+|      | as the difference of the two   |          | offset from bits [3:0] of the    | the model's pytest on the      |
+|      | hit times and never reads the  |          | layer's spare byte to the z      | patched copy (90 tests).       |
+|      | offset. At a time window of 4  |          | time. Its tests take the         |                                |
+|      | and equal amplitudes, phi time |          | examples of section 4.9, and the |                                |
+|      | 10, z time 3 and offset +3     |          | model cases get layer windows    |                                |
+|      | give no candidate in the model |          | with nonzero offsets.            |                                |
+|      | against quality 239 in section |          |                                  |                                |
+|      | 4.9, and phi time 63, z time   |          |                                  |                                |
+|      | 63 and offset +7 give quality  |          |                                  |                                |
+|      | 255 against no candidate.      |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+
+The pair test and quality at every z time and offset, a different offset
+on each layer, cut changes during loading and between the two input
+buffers, reset values, widths, latency and throughput, the engine's ports
+and the ring's readback of the cut registers were worked and passed.

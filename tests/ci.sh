@@ -40,6 +40,7 @@ step bench_engine  signoff run signoff/pair_engine.toml --only lock,design,bench
 
 # The late change on a patched copy of the sources
 step eco_source    make eco-source
+step model_eco     python3 -m pytest build/eco/source/model -q
 step bench_eco     signoff run signoff/associator_eco.toml --only lock,design,bench --out $out/signoff_associator_eco -j "$threads"
 
 # Point pin order against the serializer's interface description

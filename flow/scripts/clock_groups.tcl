@@ -56,6 +56,29 @@ proc clock_arrival {inst} {
   return [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
 }
 
+# The clock port that drives an instance's clock pin
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 200 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 # A buffer taken out of its net: its loads move to its input's net
 proc bypass_buffer {inst} {
   set input [[$inst findITerm A] getNet]
@@ -87,10 +110,15 @@ proc balance_gated_groups {tolerance buffer_cell} {
     if {[string match *dlclkp* [$master getName]]} {
       lappend gates $inst
     } elseif {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
-      lappend all [clock_arrival $inst]
+      dict lappend all [clock_source $inst] [clock_arrival $inst]
     }
   }
-  set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  # Each gate is judged against the mean of its own clock's registers
+  set means {}
+  dict for {port times} $all {
+    dict set means $port [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "gated groups: %s registers' mean arrival %.3f ns" $port [dict get $means $port]]
+  }
 
   # One stage's delay, measured on the chains as routed
   set stage_delays {}
@@ -106,7 +134,7 @@ proc balance_gated_groups {tolerance buffer_cell} {
     return {}
   }
   set stage [expr {[tcl::mathop::+ {*}$stage_delays] / [llength $stage_delays]}]
-  puts [format "gated groups: mean arrival %.3f ns, one stage %.3f ns" $mean $stage]
+  puts [format "gated groups: one stage %.3f ns" $stage]
 
   set touched {}
   set count 0
@@ -115,8 +143,13 @@ proc balance_gated_groups {tolerance buffer_cell} {
     if {[llength $registers] == 0} {
       continue
     }
+    set port [clock_source $gate]
+    if {![dict exists $means $port]} {
+      check_fail "no register mean for the clock of [$gate getName]"
+      continue
+    }
     set times [lmap register $registers { clock_arrival $register }]
-    set gap [expr {$mean - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    set gap [expr {[dict get $means $port] - [tcl::mathop::+ {*}$times] / [llength $times]}]
     if {abs($gap) <= $tolerance} {
       continue
     }

@@ -85,6 +85,18 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "eco: $empty empty nets removed"
 
+# Wires
+# With the unchanged nets' wires kept, the detailed router's first pass
+# over the engine's matrix stood at 108,401 violations halfway through
+# after 50 minutes at 4 threads, against 15,284 after 3 minutes for the
+# whole engine in its route stage (Pair Engine ECO, Run 1). Every signal
+# and clock net is therefore routed again from the new global route.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # Detailed route and antennas
 set route_options [list -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_options
