@@ -145,7 +145,7 @@ FILL_INPUT   := $(BUILD_DIR)/$(if $(filter 2,$(ROUTE_REPAIR)),5_4_repair_2,$(if 
 ECO_BASE  ?=
 ECO_STAGE ?= netlist
 ifneq ($(ECO_BASE),)
-FILL_INPUT := $(BUILD_DIR)/7_eco.odb
+FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_repair,7_eco).odb
 ECO_FROZEN := $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.ss.spef $(ECO_BASE)/6_final.tt.spef $(ECO_BASE)/6_final.ff.spef
 
 $(BUILD_DIR)/%_synth.json: $(BUILD_DIR)/%_synth.v
@@ -167,6 +167,19 @@ $(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco $(BUILD_DIR)/1_synth.json $(BUILD_DIR
 	  $(OPENROAD) -python -no_splash -exit -threads $(ROUTE_THREADS) $(FLOW_DIR)/scripts/eco.py \
 	  > $(LOG_DIR)/7_eco.log 2>&1 || { tail -n 30 $(LOG_DIR)/7_eco.log; exit 1; }
 	$(CHECK_LOG) $(LOG_DIR)/7_eco.log
+
+# The routed patch takes one repair round on its own extraction, as the
+# route stage's result does
+ECO_SPEFS := $(BUILD_DIR)/7_eco.ss.spef $(BUILD_DIR)/7_eco.tt.spef $(BUILD_DIR)/7_eco.ff.spef
+
+$(BUILD_DIR)/7_eco.%.spef: $(BUILD_DIR)/7_eco.odb $(FLOW_DIR)/scripts/extract.tcl | $(LOG_DIR)
+	STAGE_IN=$< EXTRACT_RULES=$(EXTRACT_RULES_$*) EXTRACT_OUT=$@ \
+	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(LOG_DIR)/7_eco_extract_$*.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/7_eco_extract_$*.log; exit 1; }
+	$(CHECK_LOG) $(LOG_DIR)/7_eco_extract_$*.log
+
+$(eval $(call stage_rule,7_eco_repair,$(BUILD_DIR)/7_eco.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(ECO_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+$(STAMP_DIR)/7_eco_repair: $(ECO_SPEFS)
 else
 $(eval $(call stage_rule,7_eco,$(ECO_BASE)/6_final.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(ECO_FROZEN),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 endif

@@ -67,3 +67,20 @@ what   = "unread_input"
 names  = ["load_phi[28]", "load_phi[29]", "load_phi[30]", "load_phi[31]",
           "load_z[28]", "load_z[29]", "load_z[30]", "load_z[31]"]
 reason = "hit word control bits are consumed by the window builder, and the engine takes its tag from load_tag"
+
+# ----------------------------------------------------------------------------
+# Engine bench
+# ----------------------------------------------------------------------------
+# The engine's own load port reaches the page check with words off their
+# page, which the top's banks never hold.
+
+[[extra_bench]]
+top       = "pair_engine_tb"
+files     = ["tb/pair_engine_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=model",
+             "+test=stalls +seed=2",
+             "+test=stalls +seed=3",
+             "+test=reset +seed=4",
+             "+test=reset +seed=5",
+             "+test=throughput"]

@@ -369,8 +369,7 @@ def sweep(block, touched):
                             odb.dbInst_destroy(load.getInst())
             odb.dbInst_destroy(inst)
             removed += 1
-    # Nets left with no pin are destroyed once the incremental route has
-    # ended (eco_route.tcl), since the router still holds them as changed
+    # Nets left with no pin are destroyed after legalisation (eco_route.tcl)
     return removed
 
 
@@ -435,20 +434,8 @@ if __name__ == "__main__":
     if not (changed or added or removed):
         sys.exit("eco.py: the new netlist does not differ from the frozen one")
 
-    # Incremental routing follows every change from here on, with the
-    # global route stage's layer adjustments and congestion settings
     design.evalTclString("set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1")
     design.evalTclString("remove_fillers")
-    design.evalTclString("""
-      foreach {layer adjustment} [design_setting route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}] {
-        set_global_routing_layer_adjustment $layer $adjustment
-      }
-      set ::eco_route_options [list -congestion_iterations [design_setting route_incremental_iterations 50]]
-      if {[design_setting route_allow_congestion 0]} {
-        lappend ::eco_route_options -allow_congestion
-      }
-      global_route -start_incremental {*}$::eco_route_options
-    """)
 
     patch = Patch(block, old, new, table)
     for cell_name in removed:

@@ -1,8 +1,7 @@
 # ============================================================================
 # eco_route.tcl  repair, placement and routing of an ECO's changes
 # ============================================================================
-# Sourced by eco.py once the patch is in the database, inside the session
-# that started the incremental global route.
+# Sourced by eco.py once the patch is in the database.
 
 set reports $::env(REPORT_DIR)
 set_propagated_clock [all_clocks]
@@ -51,29 +50,6 @@ dict for {name status} $statuses {
 check_placement -verbose
 puts "eco: [dict size $movable] cells placed"
 
-# Wires of the changed nets
-set touched {}
-foreach name $::eco_touched {
-  dict set touched $name 1
-}
-foreach name [dict keys $movable] {
-  set inst [[ord::get_db_block] findInst $name]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-foreach name [dict keys $touched] {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt {*}$::eco_route_options
-
 # Nets that the patch left with no pin
 set empty 0
 foreach net [[ord::get_db_block] getNets] {
@@ -83,19 +59,31 @@ foreach net [[ord::get_db_block] getNets] {
     incr empty
   }
 }
-puts "eco: $empty empty nets removed"
+puts "eco: $empty empty nets removed, [llength $::eco_touched] nets changed"
 
-# Wires
-# With the unchanged nets' wires kept, the detailed router's first pass
-# over the engine's matrix stood at 108,401 violations halfway through
-# after 50 minutes at 4 threads, against 15,284 after 3 minutes for the
-# whole engine in its route stage (Pair Engine ECO, Run 1). Every signal
-# and clock net is therefore routed again from the new global route.
+# Routing
+# The patch changes 396 register inputs across the matrix. An incremental
+# global route of its 8,935 changed nets, with the unchanged nets' wires
+# kept, left the detailed router's first pass at 108,401 violations
+# halfway through after 50 minutes at 4 threads; with every wire destroyed
+# but the incremental route's guides kept, at 107,057 (Pair Engine ECO,
+# Run 1). The route stage's own first pass ends at about 15,000. The
+# engine is therefore routed again as in its global route and route
+# stages, with their settings.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+foreach {layer adjustment} [design_setting route_adjustments {met1 0.6 met2 0.45 met3 0.2 met4 0.15}] {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set route_congestion {}
+if {[design_setting route_allow_congestion 0]} {
+  set route_congestion -allow_congestion
+}
+global_route -congestion_iterations 100 -congestion_report_file $reports/7_eco_congestion.rpt -verbose \
+  {*}$route_congestion
 
 # Detailed route and antennas
 set route_options [list -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
