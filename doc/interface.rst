@@ -505,13 +505,18 @@ cut_time         24    in        yes        Time window of layer l at [6l+5:6l]
 cut_amplitude    32    in        yes        Amplitude window of layer l at [8l+7:8l]
 cut_spare        32    in        yes        Spare byte of layer l at [8l+7:8l]
 point_valid      1     out       yes        Point valid
-point_data       46    out       yes        Engine point word
+point_data       46    out       yes        Engine point word, held while not valid
 point_credit     1     in        yes        One pulse per point taken by the merger
 page_error       1     out       yes        One-cycle pulse on a page-check mismatch
 scan_en          1     in        no         Clock-gate test enable and scan select
 scan_in          5     in        yes        Chain inputs, inserted by the flow
 scan_out         5     out       yes        Chain outputs, inserted by the flow
 ================ ===== ========= ========== ==============================================
+
+``point_data`` changes only when a point is sent and holds the last point
+sent while ``point_valid`` is low, also through a core reset. It is
+undefined from power-up until the first point is sent (Strip Hit Associator
+specification, section 4.7).
 
 ``cut_spare`` lands on a register at the engine's port in both releases. In
 the ECO release the engine reads the time offset of layer ``l`` from

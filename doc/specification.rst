@@ -360,6 +360,12 @@ core reset, and gets one pulse of ``point_credit`` back for each point that
 the merger takes out of its queue. It sustains one point per cycle while
 the merger drains it every cycle.
 
+``point_data`` changes only at a clock edge at which a point is sent, so it
+holds the last point sent while ``point_valid`` is low. Its register has no
+reset: a core reset leaves the last point in place, also one whose
+``point_valid`` the reset lowers, and ``point_data`` is undefined from
+power-up until the first point is sent.
+
 4.8 Cuts
 --------
 

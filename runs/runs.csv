@@ -26,3 +26,4 @@ pair_engine_route_10,pair_engine,6_final,1.001,0.000,0.038,,0,212925,c28294c,202
 associator_route_6,associator,6_final,-1.965,-448.637,0.042,0,0,4585964,,2026-12-25
 associator_route_7,associator,6_final,-1.610,-279.271,0.027,0,0,4587989,dcbbca5,2026-12-25
 associator_route_8,associator,6_final,0.031,0.000,0.011,0,0,4587412,56c4d66,2026-12-25
+associator_route_9,associator,6_final,0.038,0.000,0.008,0,0,4587323,6e30591,2026-12-25

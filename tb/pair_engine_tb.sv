@@ -398,6 +398,22 @@ module pair_engine_tb;
     end
   end
 
+  // Point word held while point_valid is low, also through a core reset.
+  // Sampled just after each edge, as a core reset can lower point_valid
+  // within the cycle of the point that it sent. Armed after the first edge
+  // in reset, which may still load a word from the start-up state.
+  logic [45:0] held_point;
+  bit          held_armed = 0;
+
+  always @(posedge core_clk) begin
+    #(core_period_ns / 100.0);
+    if (held_armed && !point_valid && point_data !== held_point)
+      fail($sformatf("point_data changed from %012h to %012h while point_valid was low (core_rst_n %0b)",
+                     held_point, point_data, core_rst_n));
+    held_point = point_data;
+    if (!core_rst_n) held_armed = 1;
+  end
+
   // ==========================================================================
   // Sequences
   // ==========================================================================
