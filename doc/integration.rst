@@ -39,6 +39,10 @@ Parasitics       SPEF at each corner                 SPEF at each corner
 Constraints      constraints/associator.sdc          constraints/pair_engine.sdc
 ================ =================================== =========================
 
+``make handoff`` gathers these views of each level, frozen and after the
+ECO, with the SDC of each sign-off mode written out resolved, in
+``build/handoff``.
+
 Each Liberty view is written in a session that holds one corner, from the
 SDC without its input driving cell, because the level above times its own
 driver into the view's arcs. Figures that rest on the SRAM's typical-only
@@ -133,8 +137,46 @@ them to ``build/eco/source``. ``designs/pair_engine_eco.json`` and
 ``designs/associator_eco.json`` describe the ECO release for synthesis,
 the bench and sign-off.
 
-The ECO release has been linted, synthesized and simulated at RTL only. It
-has not been placed into the routed partition, so the views of section 2
-and the sign-off figures are still those of the frozen release. The 12 new
-flip-flops must join the engine's scan chains, and the timing of the adder
-must be checked on the routed partition.
+The ECO release passes its bench, model tests and mutant check on the
+patched sources. Its ECO stage on the routed partition (``make eco``)
+copies the changed logic into the frozen database, and is recorded in
+the run records of the project. Until the ECO release is signed off, the
+views of section 2 and the sign-off figures are those of the frozen
+release. The 12 new flip-flops stay out of the scan chains.
+
+7. Partition budgets
+====================
+
+Each copy of ``pair_engine`` is closed against the budgets of the table
+below, which the top must deliver at the engine's pins. Each budget is
+counted from the engine's clock as its own tree delivers it, the mean
+arrival at its registers, and is given as the share of the 12.5 ns period
+that is left to the top.
+
+============================== ========= ==============================================
+Ports                          Top share Reason
+============================== ========= ==============================================
+load_*, cut_*, point_credit,   60%       The load words leave the bank's read registers,
+core_rst_n (inputs)                      which stand up to about 1.3 mm from an engine's
+                                         pin field, and must reach the engine in the
+                                         same cycle. The engine keeps 4.7 ns for its
+                                         port buffer, the wire from the north edge and
+                                         setup.
+load_credit, point_*,          60%       The merger's queue and the dispatcher's credit
+page_error (outputs)                     counters take them in the next cycle across
+                                         the band over the engines.
+scan_in, scan_en (inputs),     50%       Chosen as the top's own scan ports have, at
+scan_out (outputs)                       the 50 ns shift period.
+============================== ========= ==============================================
+
+``signoff/checks/budgets.py`` reads the top's extracted layout at ss and
+reports, for each copy and port group, the worst arrival at the engine's
+inputs and the required time at its outputs against these budgets. On
+the top of run ``associator_route_9`` every data group holds at all four
+copies, the closest being the load inputs of ``u_engine1`` with 0.27 ns
+left. The scan ports of every copy miss by 1.51 to 2.33 ns. The scan
+budget is not consistent: the chains pass from the top's ports, which the
+chip drives at 50% of the period, straight to the engine's, which also
+assume 50%, so nothing is left for the top's wire. The engine keeps its
+frozen budgets, and a scan budget of 70% is an open item of the next
+engine build.

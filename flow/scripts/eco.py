@@ -7,6 +7,7 @@ import hashlib
 import json
 import os
 import pathlib
+import re
 import sys
 
 import odb
@@ -86,6 +87,12 @@ class Netlist:
 # is all zeros or all ones is never taken as a match, since rare events
 # look constant. The sign-off's equivalence check proves the result.
 WORD_BITS = 2048
+
+BUFFER_MASTER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal)")
+
+# Furthest an existing net's driver may stand from the register that a
+# cone feeds for the net to be taken into the cone (um)
+REUSE_REACH = 60.0
 WORD_MASK = (1 << WORD_BITS) - 1
 
 
@@ -198,21 +205,72 @@ class Patch:
         self.created = []
         self.touched = set()
         self.count = 0
-        # Existing nets by the structure of the logic that drives them
-        self.existing = {}
+        self.reach = int(REUSE_REACH * block.getDbUnitsPerMicron())
+        # Existing nets by the function of the logic that drives them, with
+        # the place of their driver
+        self.existing = collections.defaultdict(list)
+        self.target = None
+        self.places = {}
+        self.copy_cache = {}
         for bit, names in old.names.items():
             identity = signature(old, bit, table)
-            if identity in self.existing or identity in (0, WORD_MASK):
+            if identity in (0, WORD_MASK):
                 continue
             for name in names:
                 net = block.findNet(db_name(name))
-                if net is not None and self.driven(net):
-                    self.existing[identity] = net
+                if net is not None and self.driver(net) is not None:
+                    self.existing[identity].append(net)
                     break
 
     @staticmethod
-    def driven(net):
-        return bool(net.getBTerms()) or any(iterm.isOutputSignal() for iterm in net.getITerms())
+    def driver(net):
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                return iterm.getInst()
+        return None
+
+    def copies(self, net):
+        # The net and the nets that buffers copy it to, each with the place
+        # of its driver: the frozen design reaches distant loads through
+        # them
+        key = net.getName()
+        if key not in self.copy_cache:
+            found = []
+            queue = [net]
+            while queue:
+                current = queue.pop()
+                driver = self.driver(current)
+                if driver is not None:
+                    found.append((current, driver.getLocation()))
+                for iterm in current.getITerms():
+                    inst = iterm.getInst()
+                    if iterm.isInputSignal() and BUFFER_MASTER.search(inst.getMaster().getName()):
+                        output = inst.findITerm("X")
+                        if output is not None and output.getNet() is not None:
+                            queue.append(output.getNet())
+            self.copy_cache[key] = found
+        return self.copy_cache[key]
+
+    def nearest(self, candidates):
+        if self.target is None or not candidates:
+            return None
+        distance, net = min((abs(x - self.target[0]) + abs(y - self.target[1]), net)
+                            for net, (x, y) in candidates)
+        return net, distance
+
+    def nearby(self, identity):
+        # The same function often stands in every evaluator of the matrix.
+        # A copy far from the register that the cone feeds would draw a wire
+        # across the matrix: the first ECO of the engine, which took the
+        # first copy found, doubled its global route's demand (Pair Engine
+        # ECO, Run 1). Only a copy within reach is taken.
+        candidates = []
+        for net in self.existing.get(identity, []):
+            candidates.extend(self.copies(net))
+        found = self.nearest(candidates)
+        if found is None or found[1] > self.reach:
+            return None
+        return found[0]
 
     def fresh(self, prefix):
         self.count += 1
@@ -226,7 +284,8 @@ class Patch:
             output = loads[0].getInst().findITerm("X").getNet()
             if output is not None:
                 return output
-        return net
+        found = self.nearest(self.copies(net))
+        return found[0] if found is not None else net
 
     def constant(self, value):
         key = ("constant", value)
@@ -269,6 +328,7 @@ class Patch:
                 continue
             inst = self.block.findInst(db_name(other_name))
             if inst is not None and inst.findITerm(pin).getNet() is not None:
+                self.target = inst.getLocation()
                 return inst.findITerm(pin).getNet()
         sys.exit(f"eco.py: no register of the frozen design shares the clock of {cell_name}")
 
@@ -289,15 +349,17 @@ class Patch:
             if net is None:
                 net = odb.dbNet_create(self.block, self.fresh("net"))
                 inst.findITerm(pin).connect(net)
-            self.nets[identity] = net
-            return net
-        if identity in self.existing:
-            self.nets[identity] = self.existing[identity]
-            self.touched.add(self.existing[identity].getName())
-            return self.existing[identity]
+            found = self.nearest(self.copies(net))
+            return found[0] if found is not None else net
+        reused = self.nearby(identity)
+        if reused is not None:
+            self.touched.add(reused.getName())
+            return reused
         cell = self.new.cells[cell_name]
         inst = odb.dbInst_create(self.block, self.new.master(cell), self.fresh("cell"))
         self.created.append(inst.getName())
+        if self.target is not None:
+            self.places[inst.getName()] = self.target
         net = odb.dbNet_create(self.block, self.fresh("net"))
         inst.findITerm(pin).connect(net)
         self.nets[identity] = net
@@ -306,6 +368,7 @@ class Patch:
         return net
 
     def reconnect(self, iterm, bit):
+        self.target = iterm.getInst().getLocation()
         before = iterm.getNet()
         if before is not None:
             self.touched.add(before.getName())
@@ -373,9 +436,19 @@ def sweep(block, touched):
     return removed
 
 
-def place_new(block, cells):
-    # Each new cell starts at the middle of the placed cells it connects to
-    pending = list(cells)
+def place_new(block, cells, places):
+    # A new gate starts at the register that its cone feeds. The middle of
+    # the cells that it connects to lies at the middle of the matrix for a
+    # gate on the row and column buses, and the first ECO of the engine,
+    # which placed its gates so, more than doubled the demand on met2 there
+    # (Pair Engine ECO, Run 1).
+    pending = []
+    for inst in cells:
+        if inst.getName() in places:
+            inst.setLocation(*places[inst.getName()])
+            inst.setPlacementStatus("PLACED")
+        else:
+            pending.append(inst)
     for _ in range(8):
         waiting = []
         for inst in pending:
@@ -461,7 +534,7 @@ if __name__ == "__main__":
             patch.reconnect(inst.findITerm(pin), bit)
     swept = sweep(block, patch.touched)
     new_cells = [block.findInst(name) for name in patch.created if block.findInst(name) is not None]
-    place_new(block, new_cells)
+    place_new(block, new_cells, patch.places)
     log(f"eco: {len(new_cells)} cells created, {swept} dead cells swept, "
         f"{len(removed)} registers removed, {len(patch.touched)} nets touched")
 
