@@ -17,11 +17,12 @@ specification, section 4.9) was taken into the signed-off engine of route
 .. code-block:: sh
 
    make eco-engine THREADS=8
-   signoff run signoff/pair_engine_eco.toml --out build/signoff/pair_engine_eco -j 8
 
 The frozen RTL, scripts and database stay as they are. The patched
 sources are synthesized as the frozen ones were (22,246 cells against
-21,517; 12 flip-flops added).
+21,517; 12 flip-flops added). The run did not reach a routed database:
+eight starts of the ECO stage are recorded here (the first two in section 2), each stopped at the step
+that showed its fault, and the ECO's sign-off was not run.
 
 2. Finding the change
 =====================
@@ -55,22 +56,50 @@ registers behind them, since every evaluator's time difference widens to
 7 bits and the quality takes the adjusted difference. The 4,011 new cells
 are about 100 an evaluator, which matches the change.
 
-3. Routing the change
-=====================
+3. Placing and routing the change
+=================================
 
-Three ways of routing the patch were tried before this run.
+The starts after the change was found are listed in the table below. The
+engine's own global route (route 10) needed 166,845 of its 247,542 gcell
+tracks, with 986 overflowing, and its first detailed pass ended at
+15,284 violations in 3 minutes.
 
-- The incremental global route with the router's default 50 congestion
-  iterations ran for over 30 minutes on one thread without ending, on an
-  engine whose global route keeps overflow in the matrix. With the global
-  route stage's own settings (``route_allow_congestion``, two
-  incremental iterations, the layer adjustments) it ended in about a
-  minute. Without ``-allow_congestion`` at its end it stopped with
-  GRT-0232.
-- The detailed route with the unchanged nets' wires kept stood at 108,401
-  violations halfway through its first pass after 50 minutes at 4
-  threads, against 15,284 for the whole engine's first pass in 3 minutes
-  in its route stage. The new cells' nets had to find room between
-  wires laid for the frozen netlist.
-- The run destroys every signal and clock wire after the incremental
-  global route and routes the engine again from its guides.
+===== ======================================== ============================================
+Start How the patch was placed and routed      What stopped it
+===== ======================================== ============================================
+3     New gates at the middle of the cells     The incremental global route with the
+      they connect to; incremental global      router's default 50 congestion iterations
+      route of the 8,935 changed nets          ran over 30 minutes on one thread; with the
+                                               route stage's settings it ended in a minute,
+                                               and without -allow_congestion it stopped
+                                               with GRT-0232
+4     As 3, unchanged wires kept               First detailed pass at 108,401 violations
+                                               halfway, after 50 minutes at 4 threads
+5     As 3, every wire destroyed, the          First detailed pass at 107,057 violations at
+      incremental route's guides kept          30%
+6     A full global route (100 iterations) of  Demand 301,182 tracks (122%), 84,117
+      the patched engine                       overflowing, mostly met2
+7     Frozen nets taken only within 60 um of   10,024 gates created, demand 306,249 (124%),
+      the register that a cone feeds, gates    98,949 overflowing
+      started at that register
+8     As 7, the nearest buffered copy of a     10,060 gates created, demand 304,258 (123%),
+      frozen net taken                         96,815 overflowing
+===== ======================================== ============================================
+
+The patched engine's legalisation raised the half-perimeter wire length
+from 1,016,347 to 1,549,294 um (52%), since the new gates started on a few
+hundred register sites in a matrix at 48.6% and were spread up to 89 um
+by the detailed placer with every frozen cell locked. The global route's
+wire length rose from 1,660,174 to 2,900,118 um. The change itself is
+large for an ECO: the time difference widens in all 36 evaluators and
+the quality takes the adjusted difference, so about 10,000 gates are new
+where frozen nets are taken only nearby.
+
+4. Next
+=======
+
+The new gates need a placement of their own before legalisation: an
+incremental global placement with the frozen cells fixed, which places
+them by their nets, then the route from a full global route as in start
+6. The ECO's sign-off, the top's ECO and the hand-off of the ECO release
+wait for a routed engine.
