@@ -24,6 +24,11 @@ sources are synthesized as the frozen ones were (22,246 cells against
 eight starts of the ECO stage are recorded here (the first two in section 2), each stopped at the step
 that showed its fault, and the ECO's sign-off was not run.
 
+The adder sits between the loader's registered z-time stage and the
+input buffers' words. On the frozen engine's extraction at ss (func mode),
+the paths out of ``z_time_stage_q`` into the buffer words keep 8.29 ns of
+setup slack, and those into it 2.11 ns, so the adder has room there.
+
 2. Finding the change
 =====================
 
