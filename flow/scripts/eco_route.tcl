@@ -43,6 +43,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set statuses $name [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
+# The new gates are placed by their nets among the locked frozen cells.
+# Started on the registers that their cones feed and only legalised, they
+# spread up to 89 um and raised the engine's wire length by 52% (Pair
+# Engine ECO, Run 1).
+foreach name [dict keys $movable] {
+  [[ord::get_db_block] findInst $name] setPlacementStatus UNPLACED
+}
+global_placement -incremental -density [design_setting eco_place_density 0.7] -pad_left 1 -pad_right 1
 detailed_placement
 dict for {name status} $statuses {
   [[ord::get_db_block] findInst $name] setPlacementStatus $status
