@@ -72,6 +72,7 @@ Port skew, ss                   0.666 ns, 56 of 355  0.650 ns, 36 of 355
 Clock slew, tt                  170 ps, 8 pins       170 ps, 8 pins
 DRC, LVS, antenna               clean (LVS error)    clean
 Checks passed                   25                   26
+Verdict                         FAIL                 OPEN
 =============================== ==================== ====================
 
 ``test_mode``'s net now has its buffers. The 15 slew pins are those of
