@@ -20,8 +20,8 @@ specification, section 4.9) was taken into the signed-off engine of route
 
 The frozen RTL, scripts and database stay as they are. The patched
 sources are synthesized as the frozen ones were (22,246 cells against
-21,517; 12 flip-flops added). The run did not reach a routed database:
-eight starts of the ECO stage are recorded here (the first two in section 2), each stopped at the step
+21,517; 12 flip-flops added). The run had not reached a routed database when this record was written:
+nine starts of the ECO stage are recorded here (the first two in section 2), each stopped at the step
 that showed its fault, and the ECO's sign-off was not run.
 
 The adder sits between the loader's registered z-time stage and the
@@ -89,6 +89,10 @@ Start How the patch was placed and routed      What stopped it
       started at that register
 8     As 7, the nearest buffered copy of a     10,060 gates created, demand 304,258 (123%),
       frozen net taken                         96,815 overflowing
+9     As 8, the new gates placed by an         Demand 229,647 (93%), 18,244 overflowing;
+      incremental global placement among the   first detailed pass 47,091 violations in 17
+      frozen cells                             minutes (route 10: 15,284); still routing
+                                               when this record was written
 ===== ======================================== ============================================
 
 The patched engine's legalisation raised the half-perimeter wire length
@@ -103,8 +107,11 @@ where frozen nets are taken only nearby.
 4. Next
 =======
 
-The new gates need a placement of their own before legalisation: an
-incremental global placement with the frozen cells fixed, which places
-them by their nets, then the route from a full global route as in start
-6. The ECO's sign-off, the top's ECO and the hand-off of the ECO release
-wait for a routed engine.
+Start 9 places the new gates by their nets. Its global route has 38%
+more demand than route 10's and 18 times its overflow, mostly on met2,
+since the patch adds 2,589 cells net to a matrix at 48.6%. Its detailed
+route had begun its second pass. Once it ends clean, the ECO takes its
+repair round, fill and final stages, its sign-off
+(``signoff/pair_engine_eco.toml``), and then the top's ECO. The ECO's
+sign-off, the top's ECO and the hand-off of the ECO release have not been
+run.
