@@ -78,3 +78,23 @@ Design area                 214,819 um2     212,925 um2
 
 Its sign-off follows (``pair_engine_signoff_5``). These views are the
 top's from run ``associator_route_6`` on.
+
+4. Clock tree cost
+==================
+
+The clock network's cells in the final database are counted by their
+names in the table below, against the core of 438,200 um2. The power is
+that of the engine's own sign-off on the top's workload (typical corner).
+
+=========================== ========= ============ ==============
+Cells                       Count     Area         Share of core
+=========================== ========= ============ ==============
+Tree buffers and copies     1,009     20,780 um2   4.74%
+Gate delay chains           43        323 um2      0.07%
+Clock gates                 58        1,306 um2    0.30%
+Hold buffers                411       4,114 um2    0.94%
+=========================== ========= ============ ==============
+
+The clock network takes 2.97 mW of the engine's 6.27 mW. The tree's
+buffers, not its delay chains, hold most of its area: 401 of them are
+copies of split leaves, which keep each leaf over its registers.
