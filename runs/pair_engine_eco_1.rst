@@ -18,11 +18,12 @@ specification, section 4.9) was taken into the signed-off engine of route
 
    make eco-engine THREADS=8
 
-The frozen RTL, scripts and database stay as they are. The patched
-sources are synthesized as the frozen ones were (22,246 cells against
-21,517; 12 flip-flops added). The run had not reached a routed database when this record was written:
-nine starts of the ECO stage are recorded here (the first two in section 2), each stopped at the step
-that showed its fault, and the ECO's sign-off was not run.
+The frozen RTL, scripts and database stay as they are. The patched sources
+are synthesized as the frozen ones were (22,246 cells against 21,517; 12
+flip-flops added). The run had not reached a routed database when this
+record was written: nine starts of the ECO stage are recorded here (the
+first two in section 2), each stopped at the step that showed its fault,
+and the ECO's sign-off was not run.
 
 The adder sits between the loader's registered z-time stage and the
 input buffers' words. On the frozen engine's extraction at ss (func mode),
@@ -90,9 +91,9 @@ Start How the patch was placed and routed      What stopped it
 8     As 7, the nearest buffered copy of a     10,060 gates created, demand 304,258 (123%),
       frozen net taken                         96,815 overflowing
 9     As 8, the new gates placed by an         Demand 229,647 (93%), 18,244 overflowing;
-      incremental global placement among the   first detailed pass 47,091 violations in 17
-      frozen cells                             minutes (route 10: 15,284); still routing
-                                               when this record was written
+      incremental global placement among the   detailed passes at 47,091, 34,312, 32,981
+      frozen cells                             and 25,086 violations (route 10: 15,284,
+                                               7,837, 7,180, 2,031), stopped in the fifth
 ===== ======================================== ============================================
 
 The patched engine's legalisation raised the half-perimeter wire length
@@ -110,7 +111,22 @@ where frozen nets are taken only nearby.
 Start 9 places the new gates by their nets. Its global route has 38%
 more demand than route 10's and 18 times its overflow, mostly on met2,
 since the patch adds 2,589 cells net to a matrix at 48.6%. Its detailed
-route had begun its second pass. Once it ends clean, the ECO takes its
+route's passes are compared with route 10's in the table below, at 8
+threads; the run was stopped in its fifth pass, after 50 minutes.
+
+=========== ============== ==============
+Pass        Route 10       ECO, start 9
+=========== ============== ==============
+0th         15,284         47,091
+1st         7,837          34,312
+2nd         7,180          32,981
+3rd         2,031          25,086
+=========== ============== ==============
+
+At this pace the patched engine may not route clean. A smaller patch
+(frozen logic taken wherever it serves, as in section 2's 4,011 gates,
+with the gates placed by their nets) or a lower start density of the
+frozen engine are the next steps. Once it ends clean, the ECO takes its
 repair round, fill and final stages, its sign-off
 (``signoff/pair_engine_eco.toml``), and then the top's ECO. The ECO's
 sign-off, the top's ECO and the hand-off of the ECO release have not been
