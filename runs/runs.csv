@@ -27,4 +27,4 @@ associator_route_6,associator,6_final,-1.965,-448.637,0.042,0,0,4585964,,2026-12
 associator_route_7,associator,6_final,-1.610,-279.271,0.027,0,0,4587989,dcbbca5,2026-12-25
 associator_route_8,associator,6_final,0.031,0.000,0.011,0,0,4587412,56c4d66,2026-12-25
 associator_route_9,associator,6_final,0.038,0.000,0.008,0,0,4587323,6e30591,2026-12-25
-pair_engine_eco_1,pair_engine,7_eco detailed route stopped,,,,18244,25086,,2a614f1,2026-12-25
+pair_engine_eco_1,pair_engine,7_eco detailed route stopped,,,,18244,25086,,60e8317,2026-12-25
