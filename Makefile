@@ -60,6 +60,32 @@ top: engine
 	$(TOP_FLOW) final
 
 # ----------------------------------------------------------------------------
+# Attempts at the engine's 50% start
+# ----------------------------------------------------------------------------
+# Each attempt builds the engine in a folder of its own up to the global
+# route, where it is judged (Pair Engine Attempts records). Its settings are
+# the engine's config.tcl with flow/pair_engine/attempts/start_50.tcl and
+# the attempt's own file appended; an attempt with a patch of the same name
+# builds from a copy of rtl/ with the patch applied.
+
+ATTEMPT_DIR = build/pair_engine_$(1)
+
+attempt-%:
+	rm -rf $(call ATTEMPT_DIR,$*)/design $(call ATTEMPT_DIR,$*)/source
+	mkdir -p $(call ATTEMPT_DIR,$*)/design
+	cp flow/pair_engine/*.* $(call ATTEMPT_DIR,$*)/design/
+	cat flow/pair_engine/attempts/start_50.tcl flow/pair_engine/attempts/$*.tcl >> $(call ATTEMPT_DIR,$*)/design/config.tcl
+	if [ -f flow/pair_engine/attempts/$*.patch ]; then \
+	  mkdir -p $(call ATTEMPT_DIR,$*)/source && cp -r rtl $(call ATTEMPT_DIR,$*)/source/ && \
+	  patch -s -d $(call ATTEMPT_DIR,$*)/source -p1 --no-backup-if-mismatch -i $(CURDIR)/flow/pair_engine/attempts/$*.patch && \
+	  sed 's#"rtl/#"$(call ATTEMPT_DIR,$*)/source/rtl/#' designs/pair_engine.json > $(call ATTEMPT_DIR,$*)/design.json; \
+	else \
+	  cp designs/pair_engine.json $(call ATTEMPT_DIR,$*)/design.json; \
+	fi
+	$(ENGINE_FLOW) DESIGN_DIR=$(call ATTEMPT_DIR,$*)/design BUILD_DIR=$(call ATTEMPT_DIR,$*)/build \
+	  DESIGN_JSON=$(call ATTEMPT_DIR,$*)/design.json grt grt_pictures
+
+# ----------------------------------------------------------------------------
 # Late change
 # ----------------------------------------------------------------------------
 # The frozen sources stay as they are. The patches in eco/ apply, in the

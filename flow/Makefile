@@ -77,7 +77,7 @@ ifeq ($(.DEFAULT_GOAL),)
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place cts grt route repair repair_2 eco fill final gds views ci image route_image pictures handoff_sdc clean-design
+.PHONY: FORCE synth floorplan pdn place cts grt route repair repair_2 eco fill final gds views ci image route_image pictures grt_pictures handoff_sdc clean-design
 
 $(BUILD_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(VIEW_DIR):
 	mkdir -p $@
@@ -331,6 +331,13 @@ $(BUILD_DIR)/5_2_grt_congestion.png: $(BUILD_DIR)/5_2_grt.odb $(FLOW_DIR)/script
 	  || { tail -n 30 $(LOG_DIR)/congestion_image.log; exit 1; }
 
 pictures: $(BUILD_DIR)/6_final_units.png $(BUILD_DIR)/5_2_grt_congestion.png
+
+# The same two at global route, where an attempt is judged
+$(BUILD_DIR)/5_2_grt_units.png: $(BUILD_DIR)/5_2_grt.odb $(FLOW_DIR)/scripts/unit_image.py | $(LOG_DIR)
+	$(PYTHON_RUN) $(FLOW_DIR)/scripts/unit_image.py $< $@ > $(LOG_DIR)/unit_image_grt.log 2>&1 \
+	  || { tail -n 30 $(LOG_DIR)/unit_image_grt.log; exit 1; }
+
+grt_pictures: $(BUILD_DIR)/5_2_grt_units.png $(BUILD_DIR)/5_2_grt_congestion.png
 
 $(BUILD_DIR)/6_final_route.png: $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/scripts/route_image.py | $(LOG_DIR)
 	IMAGE_GDS=$< IMAGE_OUT=$@ IMAGE_WIDTH=$(IMAGE_WIDTH) \

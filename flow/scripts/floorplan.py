@@ -29,7 +29,9 @@ design.link(environment["DESIGN_TOP"])
 design.evalTclString(f"source {design_dir}/config.tcl")
 
 
-def setting(name):
+def setting(name, default=None):
+    if default is not None and design.evalTclString(f"info exists ::{name}") == "0":
+        return default
     return design.evalTclString(f"set ::{name}")
 
 
@@ -48,7 +50,10 @@ spec = importlib.util.spec_from_file_location("design_floorplan", design_dir / "
 design_floorplan = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(design_floorplan)
 
-die, core = design_floorplan.outline(cell_area, float(setting("core_utilization")))
+outline_options = {}
+if design.evalTclString("info exists ::core_sites") == "1":
+    outline_options["core_sites"] = int(setting("core_sites"))
+die, core = design_floorplan.outline(cell_area, float(setting("core_utilization")), **outline_options)
 print(f"die  {die}")
 print(f"core {core}")
 design.evalTclString(
@@ -87,6 +92,10 @@ design.evalTclString(
 
 replaced = scan.replace_flops(block, tech.getDB())
 print(f"scan flops {replaced}")
+
+# Placement regions that a design sets
+if hasattr(design_floorplan, "place_regions"):
+    design_floorplan.place_regions(design, block, setting)
 
 # The core may be a polygon (an L), not its bounding box
 core_points = [(point.getX(), point.getY()) for point in block.getCoreAreaPolygon().getPoints()]
