@@ -93,12 +93,12 @@ core-clock chains and chain 26 its ring-clock chain. No chain crosses a
 clock domain or holds more than 1,000 flip-flops. The chain order is
 written by the flow next to each level's database.
 
-The ports of chains 0 to 19 stand on the notch's horizontal edge, right
-above each engine's scan pins, in four runs of ten (inputs, then outputs)
-about 429 um apart, from about 470 um east of the inner corner to the
-block's east edge. The chip's scan routing reaches them through the notch,
-so the serializer must leave a channel along that edge. The ports of chains
-20 to 26, ``scan_en`` and ``test_mode`` stand on the south edge.
+Every scan port stands on the south edge, in one run of 56 pins 4.6 um
+apart between the bend of the L and the engine pairs (x = 1,852.19 to
+2,105.19 um): ``scan_en``, ``test_mode``, then each chain's input and
+output in the order of their bits. The chains of the engines reach their
+pins through the band between the pairs. No scan port faces the
+serializer's quadrant.
 
 6. Late change
 ==============
@@ -157,16 +157,18 @@ that is left to the top.
 Ports                          Top share Reason
 ============================== ========= ==============================================
 load_*, cut_*, point_credit,   60%       The load words leave the bank's read registers,
-core_rst_n (inputs)                      which stand up to about 1.3 mm from an engine's
-                                         pin field, and must reach the engine in the
-                                         same cycle. The engine keeps 4.7 ns for its
-                                         port buffer, the wire from the north edge and
-                                         setup.
+core_rst_n (inputs)                      which stand 2.9 to 4.1 mm from an engine's pin
+                                         field, and must reach the engine in the same
+                                         cycle. The engine keeps 4.7 ns for its port
+                                         buffer, the wire from its pin edge and setup.
 load_credit, point_*,          60%       The merger's queue and the dispatcher's credit
 page_error (outputs)                     counters take them in the next cycle across
                                          the band over the engines.
-scan_in, scan_en (inputs),     50%       Chosen as the top's own scan ports have, at
-scan_out (outputs)                       the 50 ns shift period.
+scan_in, scan_en (inputs),     70%       The chip drives the top's scan ports at 50% of
+scan_out (outputs)                       the period, and the chains pass straight to the
+                                         engine's pins, so the top keeps 20% (2.5 ns at
+                                         12.5 ns) for its wire. In the 50 ns shift
+                                         period that is 10 ns.
 ============================== ========= ==============================================
 
 ``signoff/checks/budgets.py`` reads the top's extracted layout at ss and

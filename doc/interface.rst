@@ -21,8 +21,7 @@ and point order in section 4 of the same document.
 
 The block has an L-shaped outline. The hit streams enter on the west edge.
 The point output, the ring, both clocks and both resets are placed on the
-two edges of the notch, the engines' scan chains on the notch above each
-engine, and the other scan and test ports on the south edge.
+two edges of the notch, and every scan and test port on the south edge.
 
 2. Top-level ports
 ==================
@@ -51,16 +50,14 @@ core_rst_n       1     in        asynchronous         notch  Core reset, active 
 ring_rst_n       1     in        asynchronous         notch  Ring reset, active low
 scan_en          1     in        static               south  Scan shift and clock-gate enable
 test_mode        1     in        static               south  Reset synchronizer bypass
-scan_in          27    in        core_clk, ring_clk   both   Scan chain inputs
-scan_out         27    out       core_clk, ring_clk   both   Scan chain outputs
+scan_in          27    in        core_clk, ring_clk   south  Scan chain inputs
+scan_out         27    out       core_clk, ring_clk   south  Scan chain outputs
 ================ ===== ========= ==================== ====== ===============================
 
 Scan bits 0 to 25 belong to ``core_clk`` and bit 26 to ``ring_clk``. Bits
-0 to 19 pass through the engines (five a copy) and stand on the notch's
-horizontal edge right above each engine's scan pins; bits 20 to 26 stand on
-the south edge. The
-assignment of chains to bits is given in the Strip Hit Associator
-specification, section 10.
+0 to 19 pass through the engines (five a copy), and bits 20 to 26 are the
+top's own chains. The assignment of chains to bits is given in the Strip
+Hit Associator specification, section 10.
 
 2.2 Timing budgets
 ------------------
@@ -117,8 +114,8 @@ Positions Port         Bits     Direction Field
 ========= ============ ======== ========= ===============
 
 The pins are on met2, 4.08 um apart and each moved to the nearest routing
-track. Position 1 is centred at x = 1,831.95 um and position 50 at
-x = 2,032.05 um, on the edge at y = 1,828 um. The pin list of the
+track. Position 1 is centred at x = 1,720.17 um and position 50 at
+x = 1,919.81 um, on the edge at y = 1,716 um. The pin list of the
 floorplan, ``flow/associator/point_pins.txt``, is generated from this table
 by ``flow/associator/point_order.py``, and ``flow/check_floorplan.py``
 holds the placed pins to its order. The positions of the ring, clock and

@@ -748,13 +748,14 @@ the quadrant ``Q`` are
 
    L = A (1 - t) / (0.44 - t),  Q = sqrt(L / 3),
 
-with ``Q`` rounded up to 4 um. The engine is a rectangle of 826 sites
-(379.96 um) of core plus 4.6 um margins, 389.16 um wide, so four engines
-and three channels of under 40 um fit the east leg. Its height follows
-from its synthesis area at 36% utilization. At 50% its pair matrix routed
-only with detours of up to three times the nets' bounding boxes, which
-cost 3.2 ns of setup at ss (runs ``pair_engine_route_5`` and
-``pair_engine_route_6``).
+with ``Q`` rounded up to 4 um. The engine is a square of 1,220 sites
+(561.2 um) of core plus 4.6 um margins, 570.40 um wide, and its height
+follows from its synthesis area at 50% utilization. In its first shape,
+380 um wide so that four engines fit side by side in the east leg, its
+pair matrix routed at 50% only with detours of up to three times the
+nets' bounding boxes, which cost 3.2 ns of setup at ss (run
+``pair_engine_route_5``). The square shape gives the matrix's vertical
+traffic 1.5 times the width (run ``pair_engine_attempt_c``).
 
 12.2 Placement
 --------------
@@ -771,26 +772,29 @@ stand at least 60 um apart, with 10 um halos, and their top edges sit about
 0.8 um above a multiple of 6.9 um, where the router reaches every pin on
 the top face.
 
-The four engines stand in one row against the south edge of the east leg,
-in R0, with their pins on the north edge and channels of just under 40 um.
-The band between them and the notch carries the load buses from the bend,
-the point buses to the merger at the inner corner and the cut fan-out.
-Groups are assigned to engine positions so that the longest read run, from
-a bank's read registers to its engine's pins, is the shortest. A strip of
-40 um above each engine's 10 um halo is kept free of global placement for
-the antenna diodes of the nets into the engine's pins and for the pins'
-buffers, and each of those diodes keeps a free site beside it (runs
-``associator_route_4`` and ``associator_route_5``).
+The four engines stand as two pairs against the east edge of the east leg,
+with 40 um channels inside each pair. The south pair is in R0 with its
+pins on its north face, and the north pair is mirrored (MX) under the
+notch with its pins on its south face, so that all four pin fields face
+the band between the pairs. The band carries the merger, the load buses
+from the bend and the cut fan-out. The part of the leg west of the pairs
+carries the point buses to the notch and the scan chains to the south
+edge. Groups are assigned to engine positions so that the longest read
+run, from a bank's read registers to its engine's pins, is the shortest. A
+strip of 40 um beyond each engine's 10 um halo on its pin face is kept
+free of global placement for the antenna diodes of the nets into the
+engine's pins and for the pins' buffers, and each of those diodes keeps a
+free site beside it (runs ``associator_route_4`` and
+``associator_route_5``).
 
 Each data input of a bank and an engine has a buffer of its own
 (``sky130_fd_sc_hd__buf_6``) 12 um outside the macro, through the nearest
 edge that faces the core. The macros' inputs have 0.06 um2 (bank) and
 0.126 um2 (engine) of gate area, and long nets into them drew up to 62
 antenna diodes each; the buffer's 0.495 um2 lets a diode or two protect
-such a net (run ``associator_route_6``). The banks of the west column
-stand flush with the core's west edge, so their address pins on that edge
-face the die's edge and their buffers stand at the bank's lower corner,
-about 190 um from the pin.
+such a net (run ``associator_route_6``). The banks stand 40 um off both
+edges of the west leg, so that the port-0 pins that face an edge have
+their buffers beside them (run ``associator_route_8``).
 
 12.3 Pins
 ---------
@@ -803,14 +807,13 @@ Edge                 Layer          Pins
 West                 met3           hit_data, hit_valid, hit_ready of each
                                     stream, beside its bank row
 Notch, horizontal    met2           point_data[0] to [47], point_valid,
-                                    point_ready, from the inner corner east;
-                                    each engine's scan_in and scan_out right
-                                    above its scan pins
+                                    point_ready, from the inner corner east
 Notch, vertical      met3           core_clk, core_rst_n, ring_clk,
                                     ring_rst_n, ring_in_*, ring_out_*, from
                                     the inner corner north
 South                met2           scan_en, test_mode, scan_in and
-                                    scan_out of the top's own chains
+                                    scan_out of every chain, the engines'
+                                    among them, west of the engine pairs
 ==================== ============== =========================================
 
 Each of the engine's data inputs has a protection diode

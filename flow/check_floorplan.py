@@ -39,12 +39,8 @@ TARGETS = {
         "max_routing_layer": "met5",
         "own_chains": 7,
     },
-    # The specification starts the engine at 36%, below the requirement's
-    # 50%, because its pair matrix does not route at 50% without detours
-    # that cost 3.2 ns of setup (Strip Hit Associator specification,
-    # section 12.1).
     "pair_engine": {
-        "utilization": 0.36,
+        "utilization": 0.50,
         "max_routing_layer": "met4",
         "own_chains": 5,
     },
@@ -214,9 +210,7 @@ def pin_edges(block, bterm):
 
 def check_pins(block, design, findings):
     if design == "associator":
-        engine_chains = "|".join(str(bit) for bit in range(20))
         sides = [(r"hit_.*", "west"), (r"point_.*|ring_.*|core_clk|core_rst_n", "notch"),
-                 (rf"scan_(in|out)\[({engine_chains})\]", "notch"),
                  (r"scan_.*|test_mode", "south")]
     else:
         sides = [(r".*", "north")]
@@ -333,9 +327,13 @@ def check_orientation(block, design, findings):
         expected = "R0" if int(found.group(1)) % 2 == 0 else "MY"
         findings.check(bank.getOrient() == expected,
                        f"orientation: {bank.getName()} is {bank.getOrient()}, expected {expected}")
+    # The south pair faces north (R0), the north pair south (MX)
+    rows = sorted({engine.getBBox().yMin() for engine in engines})
+    findings.check(len(rows) == 2, f"orientation: engines stand in {len(rows)} rows, expected 2")
     for engine in engines:
-        findings.check(engine.getOrient() == "R0", f"orientation: {engine.getName()} is {engine.getOrient()}, "
-                                                   "expected R0")
+        expected = "R0" if engine.getBBox().yMin() == rows[0] else "MX"
+        findings.check(engine.getOrient() == expected, f"orientation: {engine.getName()} is "
+                                                       f"{engine.getOrient()}, expected {expected}")
 
 
 # ----------------------------------------------------------------------------

@@ -28,3 +28,7 @@ associator_route_7,associator,6_final,-1.610,-279.271,0.027,0,0,4587989,dcbbca5,
 associator_route_8,associator,6_final,0.031,0.000,0.011,0,0,4587412,56c4d66,2026-12-25
 associator_route_9,associator,6_final,0.038,0.000,0.008,0,0,4587323,6e30591,2026-12-25
 pair_engine_eco_1,pair_engine,7_eco detailed route stopped,,,,18244,25086,,60e8317,2026-12-25
+pair_engine_attempt_control,pair_engine,5_2_grt,-0.467,-4.221,0.031,2900,,204213,efda633,2026-12-25
+pair_engine_attempt_a,pair_engine,5_2_grt,-2.139,-8.831,-0.027,13334,,206757,,2026-12-25
+pair_engine_attempt_b,pair_engine,5_2_grt,-0.272,-0.607,0.044,4081,,203749,efda633,2026-12-25
+pair_engine_attempt_c,pair_engine,5_2_grt,0.341,0.000,0.052,410,,203154,efda633,2026-12-25

@@ -42,12 +42,12 @@ sdc  = ["constraints/pair_engine.sdc"]
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
-# The top takes 60% of the period at data ports and 50% at scan ports.
+# The top takes 60% of the period at data ports and 70% at scan ports.
 
 [[timing.port]]
 name       = ["scan_en", "scan_in*", "scan_out*"]
-input_pct  = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_pct  = [0.0, 70.0]
+output_pct = [0.0, 70.0]
 driver     = "sky130_fd_sc_hd__buf_2"
 load_ff    = 10
 

@@ -27,16 +27,17 @@ import pins  # noqa: E402
 # The synthesis of the top gives, with u = 0.44 and t = 0.46 / 28:
 #
 #   eight banks     8 x 683.10 x 416.54 um       2.2763 mm2
-#   four engines    4 x 389.16 x 1164.16 um      1.8122 mm2
+#   four engines    4 x 570.40 x 565.76 um       1.2908 mm2
 #   top cells       synthesis, before scan       0.2247 mm2
-#   A                                            4.3132 mm2
+#   A                                            3.7918 mm2
 #
-#   L = 4.3132 x 0.9836 / 0.4236                 10.015 mm2
-#   Q = sqrt(10.015 / 3)                         1827 um
+#   L = 3.7918 x 0.9836 / 0.4236                 8.805 mm2
+#   Q = sqrt(8.805 / 3)                          1713 um
 #
-# The quadrant is rounded up to a whole 4 um (1828 um). The engine row must
-# also fit the east leg: four engines, three channels and the gap to the
-# banks take 4 x 389.16 + 4 x 40 = 1717 um of its 1828 um of core.
+# The quadrant is rounded up to a whole 4 um (1716 um), and the L's bounding
+# box is 3432 um a side (11.78 mm2). The east leg takes the engines as two
+# pairs: two engines and a 40 um channel take 1181 um of its 1696 um of core
+# width, and the band between the pairs is 543 um tall.
 
 QUADRANT_STEP = 4.0
 
@@ -184,11 +185,15 @@ def place_banks(block, core):
 # ----------------------------------------------------------------------------
 # Engines
 # ----------------------------------------------------------------------------
-# The engines stand in one row against the south edge of the east leg, with
-# their pins on the north edge facing the bend. Each read bus runs from the
-# read registers on the north face of its banks to its engine, so groups are
-# given positions that make the longest of those runs shortest, then the
-# next longest, and so on.
+# The engines are square and stand as two pairs against the east edge of
+# the east leg: the south pair in R0 on the south edge with its pins on its
+# north face, the north pair mirrored (MX) under the notch with its pins on
+# its south face. All four pin fields face the band between the pairs,
+# where the merger and the engines' buses are placed. The leg's width west
+# of the pairs is left to the point ports on the notch and the routes from
+# the bend. Each read bus runs from the read registers on the north face of
+# its banks to its engine, so groups are given positions that make the
+# longest of those runs shortest, then the next longest, and so on.
 
 def assign_positions(bank_places, engine_places):
     registers = {}
@@ -216,28 +221,28 @@ def place_engines(block, core, bank_places):
     x1 = core[1][0]
     notch_x, notch_y = core[3]
 
-    # The east leg's width beyond four engines is shared out between the gap
-    # to the banks and the three channels, up to the channel limit, and the
-    # row stands against the east edge.
-    channel = snap_down(min(ENGINE_CHANNEL, (x1 - notch_x - 4 * width) / 4), 0.0, SITE_WIDTH)
-    if channel < 2 * MACRO_HALO:
-        raise RuntimeError(f"floorplan: engines of {width:.2f} um leave channels of {channel:.2f} um "
-                           f"in an east leg of {x1 - notch_x:.2f} um")
-    step = width + channel
-    start = snap_down(x1 - 3 * step - width, x0, SITE_WIDTH)
-    if y0 + height > notch_y - 100.0:
-        raise RuntimeError(f"floorplan: engines of {height:.2f} um leave no band under the notch")
+    channel = snap_down(ENGINE_CHANNEL, 0.0, SITE_WIDTH)
+    east = snap_down(x1 - width, x0, SITE_WIDTH)
+    west = snap_down(east - channel - width, x0, SITE_WIDTH)
+    south = y0
+    north = snap_down(notch_y - height, y0, ROW_HEIGHT)
+    band = north - south - height - 2 * MACRO_HALO
+    if west < notch_x + 2 * MACRO_HALO:
+        raise RuntimeError(f"floorplan: two engines of {width:.2f} um do not fit the east leg")
+    if band < 100.0:
+        raise RuntimeError(f"floorplan: engines of {height:.2f} um leave a band of {band:.0f} um between the pairs")
 
-    places = [(start + position * step + width / 2, y0 + height) for position in range(4)]
+    corners = [(west, south, "R0"), (east, south, "R0"), (west, north, "MX"), (east, north, "MX")]
+    places = [(x + width / 2, y + height if orient == "R0" else y) for x, y, orient in corners]
     longest, order = assign_positions(bank_places, places)
-    print(f"floorplan: engine positions west to east serve groups {list(order)}, "
-          f"longest read run {longest:.0f} um")
+    print(f"floorplan: engine positions (south-west, south-east, north-west, north-east) serve groups "
+          f"{list(order)}, longest read run {longest:.0f} um, band {band:.0f} um")
 
     for engine in engines:
         group = instance_index(engine, "u_engine")
-        position = order.index(group)
-        engine.setOrient("R0")
-        engine.setLocation(dbu(block, start + position * step), dbu(block, y0))
+        x, y, orient = corners[order.index(group)]
+        engine.setOrient(orient)
+        engine.setLocation(dbu(block, x), dbu(block, y))
         engine.setPlacementStatus("FIRM")
         halo = dbu(block, MACRO_HALO)
         odb.dbBox_create(engine, halo, halo, halo, halo)
@@ -261,30 +266,35 @@ def block_engine_pin_strips(block):
     # route's antenna repair puts its diodes beside those pins. With logic
     # and buffers placed there as well, 1,180 diodes and the rest filled
     # 65% of 150 x 100 um above an engine (Associator Route, Run 4), where
-    # the detailed route of run 3 could not finish. A strip above each
-    # engine's halo is kept free of global placement, so that the diodes
-    # and the pins' buffers have it to themselves.
+    # the detailed route of run 3 could not finish. A strip beyond each
+    # engine's halo on its pin face is kept free of global placement, so
+    # that the diodes and the pins' buffers have it to themselves.
     halo = dbu(block, MACRO_HALO)
     strip = dbu(block, ENGINE_PIN_STRIP)
     for engine in block.getInsts():
         if engine.getMaster().getName() != ENGINE_MASTER:
             continue
         box = engine.getBBox()
-        blockage = odb.dbBlockage_create(block, box.xMin() - halo, box.yMax() + halo,
-                                         box.xMax() + halo, box.yMax() + halo + strip)
+        if engine.getOrient() == "MX":
+            low, high = box.yMin() - halo - strip, box.yMin() - halo
+        else:
+            low, high = box.yMax() + halo, box.yMax() + halo + strip
+        blockage = odb.dbBlockage_create(block, box.xMin() - halo, low, box.xMax() + halo, high)
         blockage.setSoft()
 
 
 def block_engine_channels(block):
     # The placer fills narrow channels between macros with logic that has no
-    # reason to be there, so the channels between engines are kept free of
-    # global placement. Buffers may still be legalized into them.
-    engines = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == ENGINE_MASTER),
-                     key=lambda inst: inst.getBBox().xMin())
-    for west, east in zip(engines, engines[1:]):
-        blockage = odb.dbBlockage_create(block, west.getBBox().xMax(), west.getBBox().yMin(),
-                                         east.getBBox().xMin(), east.getBBox().yMax())
-        blockage.setSoft()
+    # reason to be there, so the channel between the engines of a pair is
+    # kept free of global placement. Buffers may still be legalized into it.
+    engines = [inst for inst in block.getInsts() if inst.getMaster().getName() == ENGINE_MASTER]
+    for row in sorted({engine.getBBox().yMin() for engine in engines}):
+        pair = sorted((engine for engine in engines if engine.getBBox().yMin() == row),
+                      key=lambda inst: inst.getBBox().xMin())
+        for west, east in zip(pair, pair[1:]):
+            blockage = odb.dbBlockage_create(block, west.getBBox().xMax(), west.getBBox().yMin(),
+                                             east.getBBox().xMin(), east.getBBox().yMax())
+            blockage.setSoft()
 
 
 # ----------------------------------------------------------------------------

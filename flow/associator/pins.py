@@ -25,7 +25,7 @@ PIN_DEPTH = 1.2
 HIT_PITCH = 4.08
 NOTCH_PITCH = 4.08
 SCAN_PITCH = 4.6
-SCAN_START = 100.0
+SCAN_CLEARANCE = 20.0
 CORNER_CLEARANCE = 4.0
 
 
@@ -137,47 +137,25 @@ def place_pins(block):
         notch_horizontal.append(bterm)
     place_run(block, notch_horizontal, "notch_horizontal", quadrant + CORNER_CLEARANCE, NOTCH_PITCH, quadrant)
 
-    # Engines' chains on the notch's horizontal edge
-    # Each engine's chains pass straight through to its scan pins, which lie
-    # at the east end of its north edge. Their ports stand on the edge right
-    # above those pins, so that no chain crosses the die: from the south
-    # edge's scan run, the ports of the easternmost engine were 3 mm away and
-    # failed setup in func mode (Associator Route, Run 2).
-    taken = [(quadrant + CORNER_CLEARANCE - SCAN_PITCH,
-              quadrant + CORNER_CLEARANCE + len(notch_horizontal) * NOTCH_PITCH)]
-    passed = set()
-    engines = [inst for inst in block.getInsts() if inst.getMaster().getName() == ENGINE_MASTER]
-    for engine in engines:
-        pairs = []
-        centres = []
-        for iterm in engine.getITerms():
-            found = re.fullmatch(r"scan_(in|out)\[(\d+)\]", iterm.getMTerm().getName())
-            if not found or iterm.getNet() is None:
-                continue
-            box = iterm.getBBox()
-            centres.append(microns(block, (box.xMin() + box.xMax()) / 2))
-            for bterm in iterm.getNet().getBTerms():
-                pairs.append(((found.group(1) == "out", int(found.group(2))), bterm))
-        if not pairs:
-            raise RuntimeError(f"pins: {engine.getName()} has no scan ports at the top")
-        # Inputs, then outputs, as on the engine's own edge
-        run = [bterm for _, bterm in sorted(pairs, key=lambda pair: pair[0])]
-        start = sum(centres) / len(centres) - (len(run) - 1) * SCAN_PITCH / 2
-        end = start + (len(run) - 1) * SCAN_PITCH
-        for low, high in taken:
-            if start < high + SCAN_PITCH and end > low - SCAN_PITCH:
-                raise RuntimeError(f"pins: scan ports of {engine.getName()} overlap another run")
-        taken.append((start, end))
-        place_run(block, run, "notch_horizontal", start, SCAN_PITCH, quadrant)
-        passed.update(bterm.getName() for bterm in run)
-
     # Scan and test on the south edge
+    # Each engine's chains pass straight through to its scan pins. Every
+    # scan port stands with the top's own on the south edge of the east leg,
+    # west of the engine pairs, which the chains of both pairs reach through
+    # the band between them. The engines keep 30% of the func period at their
+    # scan pins, which leaves the top 2.5 ns for the wire.
     south = [block.findBTerm("scan_en"), block.findBTerm("test_mode")]
-    scan_in = [bterm for bterm in by_bit(ports(block, r"scan_in\[\d+\]")) if bterm.getName() not in passed]
-    scan_out = [bterm for bterm in by_bit(ports(block, r"scan_out\[\d+\]")) if bterm.getName() not in passed]
-    for chain_in, chain_out in zip(scan_in, scan_out):
+    for chain_in, chain_out in zip(by_bit(ports(block, r"scan_in\[\d+\]")),
+                                   by_bit(ports(block, r"scan_out\[\d+\]"))):
         south += [chain_in, chain_out]
-    place_run(block, south, "south", SCAN_START, SCAN_PITCH, quadrant)
+    engines = [inst for inst in block.getInsts() if inst.getMaster().getName() == ENGINE_MASTER]
+    if not engines:
+        raise RuntimeError("pins: the top has no engines")
+    west_engine = min(microns(block, engine.getBBox().xMin()) for engine in engines)
+    length = (len(south) - 1) * SCAN_PITCH
+    start = (quadrant + west_engine - length) / 2
+    if start < quadrant or start + length > west_engine - SCAN_CLEARANCE:
+        raise RuntimeError(f"pins: {len(south)} scan ports do not fit the south edge west of the engines")
+    place_run(block, south, "south", start, SCAN_PITCH, quadrant)
 
     missing = [bterm.getName() for bterm in block.getBTerms()
                if bterm.getSigType() not in ("POWER", "GROUND") and not bterm.getBPins()]

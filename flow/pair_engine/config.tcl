@@ -6,13 +6,17 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The pair matrix is wire-bound. At 0.50 (routed 61%) the global route
-# needed met2 to met4 almost whole, and the detailed router made the
-# matrix's nets three times their bounding boxes (Pair Engine Route, Run 5).
-# Its wire demand over the capacity that the detailed router can use was
-# about 83%, so the core is given about 1.4 times that area
-# (Pair Engine Route, Run 6, for this and the settings below).
-set core_utilization  0.36
+# The requirements start a partition at 50%. In the engine's first shape,
+# 380 um wide for four engines side by side at the top, the matrix's
+# traffic ran over one band on met2 and met4 and the global route
+# overflowed there at 0.50 (Pair Engine Route, Run 5). A square engine of
+# the same area gives the vertical layers 1.5 times the width: at 0.50 its
+# global route used 80% of the tracks with 410 overflowing edges, against
+# 83% and 2,900 in the narrow shape (Pair Engine Attempts, attempt c).
+# The core is 1,220 sites (561.2 um) wide, about the square root of its
+# area. The top places the four engines as two facing pairs.
+set core_utilization  0.50
+set core_sites        1220
 set tapcell_distance  14
 set min_routing_layer met1
 set max_routing_layer met4
@@ -85,13 +89,13 @@ set cts_gated_gap_scale        1.9
 # Placement
 # ----------------------------------------------------------------------------
 
-# The matrix packs to the target density whatever the core's size, and its
-# band overflowed the global route at 0.48 and at 0.44 in a taller core.
-# At 0.40 the cells spread nearly evenly and the overflow fell to a fifth.
-# Routability-driven placement at 0.45 inflated the matrix and lengthened
-# the wiring by 7% for less gain. Repair keeps 0.3 ns of setup margin for
-# the detailed router's detours.
-set place_density     0.40
+# The matrix packs to the target density whatever the core's size, so the
+# density is held six points above the start, where 0.40 over a 0.36 start
+# spread the cells nearly evenly (Pair Engine Route, Run 6). Routability-
+# driven placement inflated the matrix and lengthened the wiring by 7% for
+# less gain. Repair keeps 0.3 ns of setup margin for the detailed router's
+# detours.
+set place_density     0.56
 set setup_margin      0.3
 set hold_margin       0.05
 
@@ -123,6 +127,19 @@ set cap_margin  30
 # The extraction of the routed matrix gave its long nets 1.4 to 1.6 times
 # the capacitance that the global route estimated (a row register's output
 # 0.065 to 0.105 pF), and the path into a row gate's enable 2.3 ns more
-# delay. Repair at the global route counts that capacitance.
+# delay. Against route 10's extraction, every fifth net gave 1.32 over all,
+# 1.4 to 1.5 on long nets and 0.84 on short ones. Repair at the global
+# route counts the long nets' figure, since they set the paths it repairs.
 set grt_capacitance_scale 1.5
 set antenna_ratio_margin 30
+
+# ----------------------------------------------------------------------------
+# Late change
+# ----------------------------------------------------------------------------
+# The offset widens the time difference of all 36 evaluators. Taking frozen
+# logic only within 60 um of the register that a cone feeds created 10,060
+# gates, where taking it from anywhere in the engine created 4,011, and the
+# same evaluator's logic spreads over more than 60 um (Pair Engine ECO,
+# Run 1). New gates are placed by their nets, so a distant copy draws no
+# wire across the matrix.
+set eco_reuse_reach 1000

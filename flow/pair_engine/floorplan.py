@@ -13,17 +13,17 @@ ROW_HEIGHT = 2.72
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# The top places four engines side by side in a quadrant of about 1.7 to
-# 1.8 mm, with channels of up to 40 um, so each engine may be at most
-# (1700 - 3 * 40) / 4 = 395 um wide. The die is held at 389.16 um: 826 sites
-# (379.96 um) of core and 4.6 um on either side. The height follows from
-# the area.
+# The core is a given number of sites wide (setting core_sites) with 4.6 um
+# on either side, and its height follows from the area. The top places the
+# engines as two facing pairs, which lets the engine be square: 1,220 sites
+# (561.2 um) for a core of about 311,000 um2. Side by side, four engines
+# had to stay under 395 um (826 sites).
 #
 # Taps of 0.46 um stand every 28 um along each row (14 um reach either
 # way), about 1.6% of the core. With synthesis cell area A and a target u
 # for cells and taps, the core needs A / (u - 0.016) of area.
 
-CORE_SITES  = 826
+CORE_SITES  = 1220
 MARGIN_X    = 4.60
 MARGIN_Y    = 5.44
 TAP_SHARE   = 0.46 / 28

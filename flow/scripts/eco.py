@@ -91,7 +91,8 @@ WORD_BITS = 2048
 BUFFER_MASTER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal)")
 
 # Furthest an existing net's driver may stand from the register that a
-# cone feeds for the net to be taken into the cone (um)
+# cone feeds for the net to be taken into the cone (um), unless the design
+# sets eco_reuse_reach
 REUSE_REACH = 60.0
 WORD_MASK = (1 << WORD_BITS) - 1
 
@@ -196,7 +197,7 @@ def compare(old, new, table):
 # ----------------------------------------------------------------------------
 
 class Patch:
-    def __init__(self, block, old, new, table):
+    def __init__(self, block, old, new, table, reach=REUSE_REACH):
         self.block = block
         self.old = old
         self.new = new
@@ -205,7 +206,7 @@ class Patch:
         self.created = []
         self.touched = set()
         self.count = 0
-        self.reach = int(REUSE_REACH * block.getDbUnitsPerMicron())
+        self.reach = int(reach * block.getDbUnitsPerMicron())
         # Existing nets by the function of the logic that drives them, with
         # the place of their driver
         self.existing = collections.defaultdict(list)
@@ -510,7 +511,9 @@ if __name__ == "__main__":
     design.evalTclString("set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1")
     design.evalTclString("remove_fillers")
 
-    patch = Patch(block, old, new, table)
+    reach = float(design.evalTclString(f"design_setting eco_reuse_reach {REUSE_REACH}"))
+    log(f"eco: frozen nets taken within {reach:g} um of the register that a cone feeds")
+    patch = Patch(block, old, new, table, reach)
     for cell_name in removed:
         inst = block.findInst(db_name(cell_name))
         if inst is None:

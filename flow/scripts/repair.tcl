@@ -160,8 +160,53 @@ puts "repair touched [dict size $touched] nets"
 global_route -end_incremental -congestion_report_file $reports/5_4_repair_congestion.rpt
 
 # Detailed route of the changed nets
+# The router can stop on a pin of an unchanged cell that lost its access
+# point beside a moved one (DRT-1231, u_dispatch0's page error counter in
+# Associator Route, Run 10). The nets on that cell lose their wires too,
+# and the route starts again. The error carries only its code, so the pin
+# is read from the stage's log.
+proc route_changed_nets {options} {
+  set log $::env(BUILD_DIR)/logs/$::env(STAGE).log
+  set cleared {}
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route {*}$options} message]} {
+      return
+    }
+    if {$message ne "DRT-1231"} {
+      error $message
+    }
+    set handle [open $log]
+    set text [read $handle]
+    close $handle
+    set found 0
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      if {$name in $cleared} {
+        continue
+      }
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        error "repair.tcl: pin $pin without access point names no instance"
+      }
+      lappend cleared $name
+      incr found
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      puts "repair: wires of the nets on $name cleared for pin access"
+    }
+    if {$found == 0} {
+      error "repair.tcl: the router stopped on pin access and the log names no new pin"
+    }
+  }
+  error "repair.tcl: the router still stopped on pin access after 5 attempts"
+}
+
 set route_options [list -output_drc $reports/5_4_repair_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
-detailed_route {*}$route_options
+route_changed_nets $route_options
 
 # Antennas
 # The changed nets are routed anew, and on the top 32 of them broke the
@@ -172,7 +217,7 @@ set round 0
 while {[check_antennas] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   repair_antennas -iterations 5 -ratio_margin [design_setting antenna_ratio_margin 30] \
     {*}[design_setting antenna_route_options {}]
-  detailed_route {*}$route_options
+  route_changed_nets $route_options
   incr round
 }
 set violations 0

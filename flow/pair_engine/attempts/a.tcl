@@ -10,7 +10,9 @@
 
 set matrix_array      1
 set matrix_size       6
-# Each tile holds its evaluator at half its area; 10 um channels between
-# the tiles take the orderings, the row and column registers and buffers.
-set matrix_fence_fill 0.5
+# Each tile holds its evaluator at 45% of its area. At half, repair at the
+# global route found no room for a resized cell in its tile (DPL-0017). The
+# 10 um channels between the tiles take the orderings, the row and column
+# registers, and the buffers.
+set matrix_fence_fill 0.45
 set matrix_channel    10

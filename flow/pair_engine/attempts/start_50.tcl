@@ -8,3 +8,5 @@
 
 set core_utilization 0.50
 set place_density    0.56
+# The first shape, 826 sites (380 um) wide, for four engines side by side
+set core_sites       826
