@@ -101,9 +101,9 @@ set_input_delay  {*}$outside -max $input_budget  [get_ports core_rst_n]
 set_input_delay  {*}$outside -min 0.0            [get_ports core_rst_n]
 
 # Scan. The top's own scan ports take half the period outside the top, so
-# the engine leaves the top 70% of it at its scan ports, 2.5 ns for the
-# wire from the top's port. With 50% here the top had none (Associator
-# Route, Run 9, budgets).
+# the engine leaves the top 70% of it at its scan ports: 2.5 ns of wire from
+# the top's port at the 12.5 ns func period. With 50% here the top had none
+# (Associator Route, Run 9, budgets).
 set scan_budget [expr {0.7 * $core_period}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$outside -max $scan_budget $scan_inputs

@@ -143,34 +143,36 @@ the cases that failed are listed in the table below.
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
 | Case | Failing case                   | Severity | Fix                              | Covered by                     |
 +======+================================+==========+==================================+================================+
-| F1   | The engine starts at 36%       | serious  | None within the requirement. At  | Runs pair_engine_route_5 to 7. |
-|      | against the requirement's 50%  |          | 50% the matrix routes only with  | The start is an open deviation |
-|      | in partitions (core 379.96 x   |          | detours that cost 3.2 ns of      | in the README until the        |
-|      | 1,153.28 um for 0.150 mm2 of   |          | setup. The 36% start and its     | requirement is agreed anew.    |
-|      | cells and taps).               |          | reason are in section 12.1.      |                                |
+| F1   | The engine starts at 36%       | serious  | At 50% the matrix routed only    | Runs pair_engine_route_5 to 7, |
+|      | against the requirement's 50%  |          | with detours that cost 3.2 ns of | then pair_engine_attempt_c and |
+|      | in partitions (core 379.96 x   |          | setup in the engine's first      | pair_engine_route_11.          |
+|      | 1,153.28 um for 0.150 mm2 of   |          | shape. The square engine of      |                                |
+|      | cells and taps).               |          | section 5 starts at 50%.         |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
 | F2   | The outlines of both levels    | serious  | RTL freeze is declared again     | README, RTL freeze, and        |
 |      | and 40 scan ports changed      |          | with the new outlines (section   | specification, section 12.4.   |
 |      | after RTL freeze (die L from   |          | 12.4), which the late change     |                                |
 |      | 8.834 to 10.025 mm2).          |          | must keep.                       |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| F3   | The floorplan check expected   | serious  | The check expects the engines'   | CI steps floorplan_engine and  |
+| F3   | The floorplan check expected   | serious  | The check expected the engines'  | CI steps floorplan_engine and  |
 |      | every scan port on the south   |          | chains on the notch and the      | floorplan_top.                 |
-|      | edge and a 50% engine, so CI   |          | engine at 36%.                   |                                |
-|      | failed at both levels (40 and  |          |                                  |                                |
-|      | 2 misses).                     |          |                                  |                                |
+|      | edge and a 50% engine, so CI   |          | engine at 36%. With the square   |                                |
+|      | failed at both levels (40 and  |          | engine it expects every scan     |                                |
+|      | 2 misses).                     |          | port on the south edge, the      |                                |
+|      |                                |          | engine at 50% and the engines in |                                |
+|      |                                |          | two facing pairs.                |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| F4   | Both levels give the scan      | risk     | None yet. The engine uses about  | Flat timing in make signoff.   |
-|      | pass-through 50% of the period |          | 1 ns of its 5.95 ns, so flat     |                                |
-|      | outside their pins, so the     |          | timing closes with over 2 ns.    |                                |
-|      | 653 um from the notch to the   |          | The engine's scan ports should   |                                |
-|      | engine leaves the top no time  |          | get 60% outside at its next      |                                |
-|      | (6.96 ns against 6.25 ns at    |          | constraint change.               |                                |
-|      | ss on placement parasitics).   |          |                                  |                                |
+| F4   | Both levels give the scan      | risk     | The engine's scan ports leave    | Budget check of run            |
+|      | pass-through 50% of the period |          | the top 70% of the period from   | associator_route_10.           |
+|      | outside their pins, so the 653 |          | the square engine's build on     |                                |
+|      | um from the notch to the       |          | (case G1).                       |                                |
+|      | engine leaves the top no time  |          |                                  |                                |
+|      | (6.96 ns against 6.25 ns at ss |          |                                  |                                |
+|      | on placement parasitics).      |          |                                  |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| F5   | The engines' scan ports face   | minor    | The integration notes give the   | Integration notes, section 5.  |
-|      | the serializer's quadrant, and |          | port runs and the channel that   |                                |
-|      | a chip-level wire to           |          | the serializer must leave.       |                                |
+| F5   | The engines' scan ports face   | minor    | Every scan port stands on the    | Integration notes, section 5;  |
+|      | the serializer's quadrant, and |          | south edge from the square       | floorplan check of run         |
+|      | a chip-level wire to           |          | engine's build on.               | associator_route_10.           |
 |      | scan_in[15] must run 1,356 um  |          |                                  |                                |
 |      | along it.                      |          |                                  |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
@@ -227,3 +229,115 @@ The pair test and quality at every z time and offset, a different offset
 on each layer, cut changes during loading and between the two input
 buffers, reset values, widths, latency and throughput, the engine's ports
 and the ring's readback of the cut registers were worked and passed.
+
+5. Engine at the 50% start
+==========================
+
+Three attempts took the engine to the global route at the requirements'
+50% start beside a control in its first shape (runs
+``pair_engine_attempt_control``, ``_a``, ``_b`` and ``_c``). The square
+engine of attempt c overflowed on 410 edges against the control's 2,900
+and became the engine's build, which closes case F1. Attempt b changed the
+RTL and was reviewed against the requirements and the specification; its
+cases are listed in the table below.
+
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| Case | Failing case                   | Severity | Fix                              | Covered by                     |
++======+================================+==========+==================================+================================+
+| B1   | With the matrix freed one      | serious  | Not landed. A registered flag,   | Run pair_engine_attempt_b. The |
+|      | cycle after the last round, a  |          | set in a round that leaves at    | fix was neither built nor      |
+|      | layer window that needs one    |          | most one row with candidates,    | timed, since attempt c met the |
+|      | round for each point takes R + |          | frees the matrix in the last     | start.                         |
+|      | 1 cycles in the matrix stage.  |          | round as before while the load   |                                |
+|      | The back-to-back bench test    |          | enable still comes from          |                                |
+|      | took 808 cycles for 128 layer  |          | registers. In a copy it restored |                                |
+|      | windows against its limit of   |          | 768 cycles and passed all twelve |                                |
+|      | 772, and full windows of equal |          | bench runs.                      |                                |
+|      | hits took 7 cycles each at N = |          |                                  |                                |
+|      | 6 where section 4.5 gives 6.   |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| B2   | At N = 8 full windows took 9   | serious  | As B1.                           | Run pair_engine_attempt_b.     |
+|      | cycles each, so an engine no   |          |                                  |                                |
+|      | longer takes a layer window    |          |                                  |                                |
+|      | every 8 cycles, and the        |          |                                  |                                |
+|      | supported range of N in        |          |                                  |                                |
+|      | section 1 no longer holds.     |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| B3   | Behind a window of N rounds    | minor    | As B1. Section 6.2 counts the    | Run pair_engine_attempt_b.     |
+|      | the next window's last point   |          | delay as contention.             |                                |
+|      | comes one cycle later, k - 1   |          |                                  |                                |
+|      | cycles for the k-th of a run.  |          |                                  |                                |
+|      | Idle latency stays at 27       |          |                                  |                                |
+|      | cycles.                        |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| B4   | The stage-control comment in   | minor    | As B1, which restores both.      | Run pair_engine_attempt_b.     |
+|      | pair_engine.sv and the         |          |                                  |                                |
+|      | resolver's priority of         |          |                                  |                                |
+|      | matrix_load over round_fire no |          |                                  |                                |
+|      | longer describe the patched    |          |                                  |                                |
+|      | design.                        |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+
+The square engine changed the top's floorplan to two facing pairs, with
+every scan port on the south edge. That floorplan was checked again with
+concrete cases on its placed database, and the cases that failed are
+listed in the table below.
+
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| Case | Failing case                   | Severity | Fix                              | Covered by                     |
++======+================================+==========+==================================+================================+
+| G1   | The engine's SDC leaves the    | serious  | Both engine configurations give  | signoff/pair_engine.toml and   |
+|      | top 70% of the period at its   |          | 70% at the scan ports.           | pair_engine_eco.toml.          |
+|      | scan ports, while the engine's |          |                                  |                                |
+|      | sign-off configurations still  |          |                                  |                                |
+|      | gave 50%, so the budget check  |          |                                  |                                |
+|      | would have found the scan      |          |                                  |                                |
+|      | ports 2.5 ns off the data      |          |                                  |                                |
+|      | ports before timing any        |          |                                  |                                |
+|      | layout.                        |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| G2   | At the 12.5 ns func period the | risk     | The engine's scan pins move to   | Budget check of run            |
+|      | top has 2.5 ns of wire from    |          | the west end of its pin order at | associator_route_10.           |
+|      | its south-edge scan ports to   |          | its next build, which saves      |                                |
+|      | the engines' scan pins. The    |          | about 530 um. The budget check   |                                |
+|      | pins of the north-east engine  |          | of make signoff reports the      |                                |
+|      | are 2,596 um away, and         |          | figure.                          |                                |
+|      | scan_in[8] took 2.645 ns at    |          |                                  |                                |
+|      | the global route.              |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| G3   | The interface and integration  | serious  | Both documents are written from  | Interface notes, sections 1    |
+|      | notes still placed the         |          | the placed database: point pins  | and 2; integration notes,      |
+|      | engines' scan ports on the     |          | at x = 1,720.17 to 1,919.81 um   | sections 5 and 7.              |
+|      | notch and the point pins at    |          | on y = 1,716 um, every scan port |                                |
+|      | the old coordinates (x =       |          | on the south edge, read runs of  |                                |
+|      | 1,831.95 to 2,032.05 um on y = |          | 2.9 to 4.1 mm.                   |                                |
+|      | 1,828 um), and gave read runs  |          |                                  |                                |
+|      | of about 1.3 mm where they are |          |                                  |                                |
+|      | 2.9 to 4.1 mm.                 |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| G4   | The top edges of u_bank0 and   | risk     | Widen the tolerance to 0.12 um   | Run associator_route_10 (route |
+|      | u_bank1 stand 1.98 um off 0.8  |          | or the search, which gives y =   | and sign-off DRC).             |
+|      | um above a multiple of 6.9 um, |          | 391.68 um, at the next           |                                |
+|      | since no row within twelve of  |          | floorplan. The detailed route of |                                |
+|      | the target met the 0.1 um      |          | run associator_route_10 reached  |                                |
+|      | tolerance in the new outline.  |          | every pin of both banks.         |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| G5   | The longest read run grew from | risk     | The budget check on the          | Budget check of run            |
+|      | 3,925 um to 4,055 um (u_bank6  |          | extracted top decides.           | associator_route_10.           |
+|      | to u_engine3), where route 9   |          |                                  |                                |
+|      | kept only 0.27 ns of its       |          |                                  |                                |
+|      | budget at extraction.          |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+| G6   | The met5 straps cross the      | minor    | Moving the north pair down two   | Sign-off drop check of run     |
+|      | mirrored pair at other heights |          | rows aligns them. The drop check | associator_route_10.           |
+|      | of the engine than the south   |          | of the sign-off judges the grid  |                                |
+|      | pair (5.44 and 19.04 um        |          | as it is.                        |                                |
+|      | against 13.6 and 27.2 um), and |          |                                  |                                |
+|      | the north pair gets 420 VSS    |          |                                  |                                |
+|      | vias against 441.              |          |                                  |                                |
++------+--------------------------------+----------+----------------------------------+--------------------------------+
+
+The outline and utilization at both levels, the channels inside each pair
+(39.56 um), the halos and pin strips on each engine's pin face, the input
+buffers on every engine pin, the point pins' order and the scan chains'
+connectivity were checked and passed.

@@ -108,8 +108,12 @@ $(STAMP_DIR)/$(1): $(2) $(LAYER_RC) FORCE | $(STAMP_DIR)
 	$(STAMP) $$@ $(2) $(DESIGN_CONFIG) $(COMMON_TCL) $(3) $(5) $(MACRO_VIEWS) \
 	  --value "THREADS=$(or $(6),$(THREADS))" $(foreach setting,$(7),--value "$(setting)")
 
+# A stage that stops with PIN ACCESS RERUN has noted the cells to route
+# again (repair.tcl) and runs once more.
 $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1) | $(LOG_DIR) $(REPORT_DIR)
 	STAGE_IN=$(2) STAGE_OUT=$$@ STAGE=$(1) $(4) $(3) > $(LOG_DIR)/$(1).log 2>&1 \
+	  || { grep -q "PIN ACCESS RERUN" $(LOG_DIR)/$(1).log && mv $(LOG_DIR)/$(1).log $(LOG_DIR)/$(1).first.log \
+	       && STAGE_IN=$(2) STAGE_OUT=$$@ STAGE=$(1) $(4) $(3) > $(LOG_DIR)/$(1).log 2>&1; } \
 	  || { tail -n 30 $(LOG_DIR)/$(1).log; exit 1; }
 	$(CHECK_LOG) $(LOG_DIR)/$(1).log
 endef

@@ -79,10 +79,27 @@ The worst path moved as intended: it now runs from the resolver's
 the worst endpoints. The congestion is the control's, in the same band,
 and the synthesis of the patched sources came out 707 cells larger.
 
-4. Verdict
+4. Architecture review
+======================
+
+The change was reviewed against the requirements and the specification
+(``doc/design_review.rst``, cases B1 to B4). The function and the idle
+latency are unchanged, but a layer window that needs one round for each
+point now takes R + 1 cycles in the matrix stage. Full windows of equal
+hits took 7, 8 and 9 cycles each at N = 6, 7 and 8, against 6, 7 and 8
+unpatched, so at N = 8 an engine no longer takes a layer window every 8
+cycles as the requirements ask. The review gave a fix that keeps the aim:
+a registered flag, set in a round that leaves at most one row with
+candidates, frees the matrix in the last round as before, and the load
+enable still comes from registers. In the review's own copy it restored
+768, 896 and 1,024 cycles for 128 full windows at N = 6, 7 and 8, and all
+twelve bench runs passed. That fix was not built or timed.
+
+5. Verdict
 ==========
 
 Attempt b misses. It takes the worst path off the clock gates but leaves
-the overflow where it was, and it costs a cycle of throughput for full
-layer windows, which the specification does not allow without a change.
-It was not routed in detail.
+the overflow where it was, and as patched it costs a cycle for each full
+layer window. The square engine of attempt c met the start without an
+RTL change, so neither the patch nor the review's fix went further. It
+was not routed in detail.

@@ -36,8 +36,9 @@ import pins  # noqa: E402
 #
 # The quadrant is rounded up to a whole 4 um (1716 um), and the L's bounding
 # box is 3432 um a side (11.78 mm2). The east leg takes the engines as two
-# pairs: two engines and a 40 um channel take 1181 um of its 1696 um of core
-# width, and the band between the pairs is 543 um tall.
+# pairs: two engines and a 40 um channel take 1181 um of the 1716 um between
+# the notch's corner and the core's east edge, and the pairs stand 560 um
+# apart.
 
 QUADRANT_STEP = 4.0
 

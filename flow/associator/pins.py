@@ -141,8 +141,8 @@ def place_pins(block):
     # Each engine's chains pass straight through to its scan pins. Every
     # scan port stands with the top's own on the south edge of the east leg,
     # west of the engine pairs, which the chains of both pairs reach through
-    # the band between them. The engines keep 30% of the func period at their
-    # scan pins, which leaves the top 2.5 ns for the wire.
+    # the band between them. The engines keep 30% of the period at their scan
+    # pins, which leaves the top 2.5 ns for the wire at the 12.5 ns func period.
     south = [block.findBTerm("scan_en"), block.findBTerm("test_mode")]
     for chain_in, chain_out in zip(by_bit(ports(block, r"scan_in\[\d+\]")),
                                    by_bit(ports(block, r"scan_out\[\d+\]"))):

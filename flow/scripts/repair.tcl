@@ -144,6 +144,24 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+set ::pin_access_file $::env(BUILD_DIR)/$::env(STAGE)_pin_access.txt
+if {[file exists $::pin_access_file]} {
+  set handle [open $::pin_access_file]
+  foreach name [split [string trim [read $handle]] \n] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+    puts "repair: nets on $name routed again for pin access"
+  }
+  close $handle
+}
 foreach name $extra_touched {
   set net [[ord::get_db_block] findNet $name]
   if {$net ne "NULL"} {
@@ -162,47 +180,32 @@ global_route -end_incremental -congestion_report_file $reports/5_4_repair_conges
 # Detailed route of the changed nets
 # The router can stop on a pin of an unchanged cell that lost its access
 # point beside a moved one (DRT-1231, u_dispatch0's page error counter in
-# Associator Route, Run 10). The nets on that cell lose their wires too,
-# and the route starts again. The error carries only its code, so the pin
-# is read from the stage's log.
+# Associator Route, Run 10). A second route in the same session then left
+# 246 shorts at the new cells, so the stage stops instead, with the cell's
+# name in a file that its next run reads above: the nets on the cell lose
+# their wires with the changed ones, and the flow runs the stage again.
+# The error carries only its code, so the pin is read from the stage's log.
 proc route_changed_nets {options} {
-  set log $::env(BUILD_DIR)/logs/$::env(STAGE).log
-  set cleared {}
-  for {set attempt 1} {$attempt <= 5} {incr attempt} {
-    if {![catch {detailed_route {*}$options} message]} {
-      return
-    }
-    if {$message ne "DRT-1231"} {
-      error $message
-    }
-    set handle [open $log]
-    set text [read $handle]
-    close $handle
-    set found 0
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-      if {$name in $cleared} {
-        continue
-      }
-      set inst [[ord::get_db_block] findInst $name]
-      if {$inst eq "NULL"} {
-        error "repair.tcl: pin $pin without access point names no instance"
-      }
-      lappend cleared $name
-      incr found
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      puts "repair: wires of the nets on $name cleared for pin access"
-    }
-    if {$found == 0} {
-      error "repair.tcl: the router stopped on pin access and the log names no new pin"
-    }
+  if {![catch {detailed_route {*}$options} message]} {
+    return
   }
-  error "repair.tcl: the router still stopped on pin access after 5 attempts"
+  if {$message ne "DRT-1231"} {
+    error $message
+  }
+  set handle [open $::env(BUILD_DIR)/logs/$::env(STAGE).log]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend names [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  }
+  if {[llength $names] == 0} {
+    error "repair.tcl: the router stopped on pin access and the log names no pin"
+  }
+  set handle [open $::pin_access_file a]
+  puts $handle [join [lsort -unique $names] \n]
+  close $handle
+  error "repair.tcl: pin access lost at [join [lsort -unique $names]], PIN ACCESS RERUN"
 }
 
 set route_options [list -output_drc $reports/5_4_repair_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
