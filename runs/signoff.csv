@@ -18,15 +18,15 @@ associator,wire_length_um,3.43698e+06
 pair_engine,bench_idle_latency_cycles,27
 pair_engine,bench_track_latency_cycles,24
 pair_engine,bench_window_cycles,2
-pair_engine,cell_area_um2,205730
-pair_engine,core_area_um2,438200
-pair_engine,die_area_um2,453045
+pair_engine,cell_area_um2,198070
+pair_engine,core_area_um2,311399
+pair_engine,die_area_um2,322710
 pair_engine,excepted_endpoints,0
 pair_engine,exceptions,2
-pair_engine,hold_slack_ns,0.040853
+pair_engine,hold_slack_ns,0.045777
 pair_engine,period_ns,12.5
-pair_engine,power_mw,6.26597
-pair_engine,setup_slack_ns,0.986661
+pair_engine,power_mw,5.75687
+pair_engine,setup_slack_ns,0.613953
 pair_engine,synth_cells,21517
 pair_engine,timed_endpoints,12146
-pair_engine,wire_length_um,1.14592e+06
+pair_engine,wire_length_um,969934
