@@ -710,10 +710,13 @@ chain to bit 26.
 Every input of ``pair_engine`` lands on an engine register and every
 output leaves one. The longest path across the top is the read crossing: a
 bank's read register stands beside its ``dout1`` pins in the west leg, and
-its 32 bits and the layer-window header run up to about 3 mm through the
-bend to the engine's north edge in one cycle. The engine's own side of a
-port is short, a port buffer and a wire from the north edge to a register,
-so the top gets 60% of the period at every data port. The budgets are
+its 32 bits and the layer-window header run 2.9 to 4.1 mm through the
+bend to the engine's pin edge in one cycle. The engine's own side of a
+port is short, a port buffer and a wire from the pin edge to a register,
+so the top gets 60% of the period at every data port. The top's scan
+ports get 50% of the period from the chip, and the engine's chains pass
+straight through to them, so the engine leaves the top 70% at its scan
+ports. The budgets are
 given in the table below, as delays outside the engine counted from the
 mean clock arrival at its registers.
 
@@ -723,15 +726,15 @@ Ports                            Input     Output    Mode
 load_*, cut_*, point_credit      7.5 ns              func (60% of 12.5)
 core_rst_n                       7.5 ns              func
 load_credit, point_*, page_error           7.5 ns    func
-scan_en, scan_in                 25 ns               shift (50% of 50)
-scan_out                                   25 ns     shift
+scan_en, scan_in                 35 ns               shift (70% of 50)
+scan_out                                   35 ns     shift
 ================================ ========= ========= =====================
 
 The engine keeps 12.5 - 7.5 - 0.3 = 4.7 ns for its side of each port. The
-minimum delays are zero on both sides. All four engines stand in the same
-orientation with their pins on the north edge, so the four contexts differ
-only in the length of the wires at the top, and the same budget holds in
-each.
+minimum delays are zero on both sides. The scan budgets apply at 8.75 ns
+in the flow's func timing as well. The four engines stand as two facing
+pairs, the north pair mirrored, so the four contexts differ only in the
+length of the wires at the top, and the same budget holds in each.
 
 12. Floorplan
 =============
@@ -830,32 +833,33 @@ finish (run ``associator_route_3``). The clock input has no diode.
 
 The outlines follow from the synthesis areas by the rules of section 12.1
 and are fixed with the RTL. They were declared first with the engine at
-50% and declared again once the routed engine had shown that its matrix
-needs the lower start. The engine's synthesis area is 0.150 mm2, so its
-core of 826 sites holds it at 34% and reaches 36% with its taps. The top's
-synthesis area, with the eight banks and the four engine outlines, is
-4.313 mm2, which gives a quadrant of 1,828 um and 44.6% of the L core. The
-outlines and the utilization that each level reached are given in the
-table below.
+50% in its first shape, then again with the engine at 36% when its routed
+matrix missed setup at 50%, and a third time with the square engine at
+50% (``pair_engine_route_11``). The engine's synthesis area is 0.150 mm2,
+so its core of 1,220 sites holds it at 48.3% and reaches 50% with its
+taps. The top's synthesis area, with the eight banks and the four engine
+outlines, is 3.792 mm2, which gives a quadrant of 1,716 um and 44.6% of
+the L core. The outlines and the utilization that each level reached are
+given in the table below.
 
 ============== ========================= ============================ ========== ==========
 Level          Die                       Core                         Start      Routed
 ============== ========================= ============================ ========== ==========
-pair_engine    389.16 x 1,164.16 um      379.96 x 1,153.28 um         36%        48.6%
-               (0.453 mm2)               at (4.60, 5.44) um,
-                                         0.438 mm2
-associator     L of 3,656 um a side,     the L inset by 10.12 um      44.6%      46.5%
-               quadrant 1,828 um         west and east, 10.88 um
-               (10.025 mm2)              south and north, 9.869 mm2
+pair_engine    570.40 x 565.76 um        561.20 x 554.88 um           50%        65.3%
+               (0.323 mm2)               at (4.60, 5.44) um,
+                                         0.311 mm2
+associator     L of 3,432 um a side,     the L inset by 10.12 um      44.6%      46.7%
+               quadrant 1,716 um         west and east, 10.88 um
+               (8.834 mm2)               south and north, 8.682 mm2
 ============== ========================= ============================ ========== ==========
 
 The routed figures are those of ``flow/check_floorplan.py`` on each
 level's final database (cells, taps and macro outlines over the core, the
-L at the top, fillers left out), from runs ``pair_engine_route_10`` and
-``associator_route_6``. The engine gained 12.6 points from scan, repair
+L at the top, fillers left out), from runs ``pair_engine_route_11`` and
+``associator_route_10``. The engine gained 15.3 points from scan, repair
 and the clock tree, over the 8 points that the project's utilization
-check allows for them; the tree's buffer copies, delay chains and hold
-buffers took the difference.
+check allows for them; the tree and its buffer copies take about
+20,000 um2 at either start.
 
 13. Power grid
 ==============
@@ -864,7 +868,8 @@ The top's grid has met1 rails, met4 straps in the standard-cell areas and
 met5 straps over the whole L, which are its supply pins and feed points.
 The banks' met4 rings are reached from met5. Each engine has met1 rails and
 met4 straps, which are its supply pins, and the top's met5 straps cross
-them at the same height in all four positions. The top routes on met1 to
+them. The mirrored north pair meets the straps at other heights of the
+engine than the south pair (5.44 and 19.04 um against 13.6 and 27.2 um). The top routes on met1 to
 met5 and the engine on met1 to met4. The static drop limit of 3% per rail
 is shared as 2% at the top and 1% in the engine, since their drops add,
 with 6 mW for each bank.
@@ -874,8 +879,8 @@ with 6 mW for each bank.
 
 ``core_clk`` enters at the inner corner of the L, near its centroid. Its
 tree has one branch into the west leg (window builders, dispatchers, read
-registers and the 16 bank clock pins) and one along the engine row (engine
-clock pins and the band's registers). The engine's clock pin is reached
+registers and the 16 bank clock pins) and one into the band between the
+engine pairs (engine clock pins and the band's registers). The engine's clock pin is reached
 earlier by the engine's own insertion delay, so that engine and top
 registers see the same arrival. The SRAM's view gives no insertion delay,
 so its two clock pins are joined to the register leaves nearest to them

@@ -131,3 +131,45 @@ repair round, fill and final stages, its sign-off
 (``signoff/pair_engine_eco.toml``), and then the top's ECO. The ECO's
 sign-off, the top's ECO and the hand-off of the ECO release have not been
 run.
+
+5. Start 10, on route 11
+========================
+
+The engine was built again as a square at the 50% start (route 11), and
+the ECO was started on it from the files of commit 1cfde4a, with frozen
+logic taken from anywhere in the engine (``eco_reuse_reach`` of 1,000 um)
+and the new gates placed by the incremental global placement of start 9:
+
+.. code-block:: sh
+
+   make -f flow/Makefile THREADS=8 DESIGN=pair_engine BUILD_DIR=build/pair_engine_eco \
+     DESIGN_JSON=designs/pair_engine_eco.json ECO_BASE=build/pair_engine ECO_STAGE=netlist \
+     ROUTE_REPAIR=1 final views
+
+.. code-block:: text
+
+   eco: 396 changed endpoints, 12 registers added, 0 removed
+   eco: frozen nets taken within 1000 um of the register that a cone feeds
+   eco: 4011 cells created, 3283 dead cells swept, 0 registers removed, 5178 nets touched
+
+The legalized half-perimeter wire length stayed within 1% of the frozen
+placement's, but the global route of the patched engine needed 102.8% of
+its tracks with 17,099 overflowing edges, where route 11's own global
+route needed 79.6% with 427. The first two detailed passes ended at
+56,356 and 46,363 violations, and the run was stopped there.
+
+=============================== =============== ===============
+Figure                          Route 11        ECO, start 10
+=============================== =============== ===============
+Cells created                                   4,011
+Dead cells swept                                3,283
+Global route track usage        79.6%           102.8%
+Overflowing edges               427             17,099
+First detailed passes           (clean)         56,356, 46,363
+=============================== =============== ===============
+
+The square engine at 50% leaves the ECO less room than route 10's core
+at 36%, and the change touches all 36 evaluators. The ECO has still not
+produced a routed engine, and its sign-off, the top's ECO and the
+hand-off of the ECO release were not run.
+

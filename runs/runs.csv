@@ -32,3 +32,5 @@ pair_engine_attempt_control,pair_engine,5_2_grt,-0.467,-4.221,0.031,2900,,204213
 pair_engine_attempt_a,pair_engine,5_2_grt,-2.139,-8.831,-0.027,13334,,206757,,2026-12-25
 pair_engine_attempt_b,pair_engine,5_2_grt,-0.272,-0.607,0.044,4081,,203749,efda633,2026-12-25
 pair_engine_attempt_c,pair_engine,5_2_grt,0.341,0.000,0.052,410,,203154,efda633,2026-12-25
+pair_engine_eco_1_start_10,pair_engine,7_eco detailed route stopped,,,,17099,46363,,1cfde4a,2026-12-25
+pair_engine_route_11,pair_engine,6_final,0.628,0.000,0.047,427,0,203225,581a70f,2026-12-25
