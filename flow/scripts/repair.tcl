@@ -82,61 +82,6 @@ if {$clock_bound ne ""} {
     }
   }
   puts "clock buffers upsized: $upsized"
-
-  # Long clock nets
-  # An upsized buffer can still leave its far loads over the limit through
-  # the wire alone: clkbuf_1_1_0_core_clk drove 1,474 um to leaves at both
-  # engine pairs, 1.52 ns at ss, and a leaf of u_sync's status registers
-  # gave them 232 ps at tt against 150 ps (Associator Route, Run 10). The
-  # loads of such a net further from its driver than their mean get a
-  # clkbuf_16 at their centre. Loads that are registers are held to 0.25 ns
-  # at ss, about 150 ps at tt, and loads that are buffers to the bound.
-  set split 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match *clkbuf* $master]
-        || !([string match clkbuf_* [$inst getName]] || [string match delaybuf_* [$inst getName]])} {
-      continue
-    }
-    set net [[$inst findITerm X] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    lassign [$inst getLocation] x0 y0
-    set loads {}
-    set over 0
-    foreach iterm [$net getITerms] {
-      set load [$iterm getInst]
-      if {![$iterm isInputSignal] || [string match *diode* [[$load getMaster] getName]]} {
-        continue
-      }
-      set slew [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] slew_max]
-      set limit [expr {[string match *clkbuf* [[$load getMaster] getName]] ? $clock_bound : 0.25}]
-      if {$slew > $limit} {
-        set over 1
-      }
-      lassign [$load getLocation] x y
-      lappend loads [list $iterm [expr {abs($x - $x0) + abs($y - $y0)}] $x $y]
-    }
-    if {!$over || [llength $loads] < 2} {
-      continue
-    }
-    set mean [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
-    set far [lmap load $loads { expr {[lindex $load 1] > $mean ? $load : [continue]} }]
-    if {[llength $far] == 0} {
-      continue
-    }
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]) / $dbu}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 3}]] / double([llength $far]) / $dbu}]
-    set pins [lmap load $far { get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName] }]
-    incr split
-    insert_buffer -buffer_cell [$strong getName] -load_pins $pins -location [list $x $y] \
-      -buffer_name clkbuf_split_$split -net_name clknet_split_$split
-    puts [format "clock net %s split: %d of %d loads to a buffer at (%.1f, %.1f)" [$net getName] \
-      [llength $far] [llength $loads] $x $y]
-  }
-  puts "clock nets split: $split"
 }
 
 # Gated groups on the extraction
