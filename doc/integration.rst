@@ -174,11 +174,10 @@ scan_out (outputs)                       the period, and the chains pass straigh
 ``signoff/checks/budgets.py`` reads the top's extracted layout at ss and
 reports, for each copy and port group, the worst arrival at the engine's
 inputs and the required time at its outputs against these budgets. On
-the top of run ``associator_route_9`` every data group holds at all four
-copies, the closest being the load inputs of ``u_engine1`` with 0.27 ns
-left. The scan ports of every copy miss by 1.51 to 2.33 ns. The scan
-budget is not consistent: the chains pass from the top's ports, which the
-chip drives at 50% of the period, straight to the engine's, which also
-assume 50%, so nothing is left for the top's wire. The engine keeps its
-frozen budgets, and a scan budget of 70% is an open item of the next
-engine build.
+the top of run ``associator_route_10`` every data group holds at all four
+copies but one load input of ``u_engine3``, which misses by 0.018 ns. The
+scan inputs of three copies miss by 1.16 to 1.41 ns and those of
+``u_engine2`` by 0.086 ns: the chains run up to 2.6 mm from the south
+edge to the scan pins at the east end of each engine's pin edge. Moving
+the engine's scan pins to the west end of its pin order is the fix at its
+next build.
