@@ -907,7 +907,7 @@ tolerance is 0.12 ns, which brought its port registers from 0.45 ns to
 ``pair_engine_route_9`` and ``pair_engine_route_10``). The engine's tree
 is also built for clock wires of twice the neighbourless capacitance.
 
-The clock runs on met4 and met5 across the 3.7 mm die. Each engine's clock
+The clock runs on met4 and met5 across the 3.4 mm die. Each engine's clock
 pin is driven by a buffer of its own just outside the engine, so that the
 four pins arrive within 0.22 ns with a sharp edge. Any group of sinks more
 than 200 um from its driver, such as a bank's clock pin joined to a leaf
