@@ -62,11 +62,15 @@ own_checks() {
         --engine-spef ss="$engine/6_final.ss.spef" --engine-spef tt="$engine/6_final.tt.spef" \
         --engine-spef ff="$engine/6_final.ff.spef" --out "$out/flat_timing$suffix"
 
-    # The engine's port budgets at each of its four places in the top
-    step budgets$suffix python3 signoff/checks/budgets.py --top-odb "$top/6_final.odb" \
-        --top-spef "$top/6_final.ss.spef" --engine-odb "$engine/6_final.odb" \
-        --engine-spef "$engine/6_final.ss.spef" --engine-lib "$engine/views/pair_engine_ss_100C_1v60.lib" \
-        --out "$out/budgets$suffix"
+    # The engine's port budgets at each of its four places in the top, the
+    # data ports in the functional mode and the scan ports in shift mode
+    local mode
+    for mode in func shift; do
+        step budgets_$mode$suffix python3 signoff/checks/budgets.py --mode $mode --top-odb "$top/6_final.odb" \
+            --top-spef "$top/6_final.ss.spef" --engine-odb "$engine/6_final.odb" \
+            --engine-spef "$engine/6_final.ss.spef" --engine-lib "$engine/views/pair_engine_ss_100C_1v60.lib" \
+            --out "$out/budgets_$mode$suffix"
+    done
 }
 
 own_checks ""

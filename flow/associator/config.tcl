@@ -104,6 +104,23 @@ set cts_free_gap_offset        0.0
 # their driver get a buffer of their own (42 to 18 pins over on placement
 # parasitics, worst 0.36 to 0.19 ns).
 set cts_far_sink_span          200
+# Those far groups' leaves still drove the sinks beside them through the
+# long wire, with up to 238 ps of clock slew at tt on u_sync's status
+# registers (Associator Route, Run 10): on such a net every group gets a
+# buffer.
+set cts_far_sink_all_groups    1
+# delaybuf_31_core_clk drove eight leaves of the builders' gates over 3 mm
+# of wire, and they saw 1.52 ns of slew at ss (Associator Route, Run 10).
+# Tree nets over 1,200 um of half perimeter with more than two loads are cut
+# in halves behind clkbuf_16s (see cts.tcl). Routed, the run's clkbuf_16 nets
+# of 1,450 um stayed under 0.61 ns.
+set cts_tree_net_span          1200
+
+# Input ports
+# Global placement left ring_in_data[6]'s buffer 650 um from its port, and
+# the routed port net had 0.825 ns of slew at ss (Associator Route, Run 10):
+# input buffers stand beside their ports.
+set place_input_buffers_at_ports 1
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -135,6 +152,10 @@ set antenna_ratio_margin 50
 # rest of the strip kept free for them stood empty (Associator Route, Run 5).
 # Each diode keeps one free site on its right.
 set antenna_diode_padding 1
+# One net kept a met1 ratio of 405 against 400 after the ECO's rounds at a
+# buf_6 input, its diodes on another branch (Associator Route, Run 11): the
+# buffers on nets left over the rule take the next size up.
+set antenna_upsize        1
 # The SRAMs' and engines' inputs have 0.06 and 0.126 um2 of gate area, and
 # the long nets into them carried up to 62 diodes each after the ECO's
 # antenna rounds; 694 of the 856 pins over the slew limit at ss were those
@@ -156,6 +177,16 @@ set eco_setup_margin 0.2
 # (see repair.tcl).
 set eco_held_ports      {test_mode 0}
 set eco_gated_tolerance 0.2
+# The builders' input registers stood 0.547 ns before the mean of core_clk's
+# registers at ss against sign-off's 0.5 ns (Associator Route, Run 10). On
+# the extraction, port registers over 0.42 ns early (late arrivals, about 5%
+# above sign-off's gap) get stages of the gate chains' buffer, whose stage
+# measured 0.231 ns routed, to within 0.3 ns. The test controls, held by case
+# analysis in the functional mode, make no port paths.
+set eco_port_tolerance  0.42
+set eco_port_target     0.3
+set eco_port_stage_delay 0.23
+set eco_port_skip       {scan_en test_mode scan_in*}
 # Tree buffers whose output slew exceeds 0.6 ns at ss take clkbuf_16 in the
 # ECO (see repair.tcl); the SDC limits clock slew to 0.75 ns.
 set eco_clock_slew 0.6

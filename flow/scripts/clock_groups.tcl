@@ -175,3 +175,146 @@ proc balance_gated_groups {tolerance buffer_cell} {
   }
   return $touched
 }
+
+# Registers on port paths: those that an input reaches through logic only,
+# at a data pin, and those that reach an output so. Inputs whose names
+# match a pattern in skip (test controls held by case analysis) are left
+# out, as are macros and clock gates.
+proc port_path_registers {skip} {
+  set block [ord::get_db_block]
+  set registers {}
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    set held 0
+    foreach pattern $skip {
+      if {[string match $pattern [$bterm getName]]} {
+        set held 1
+      }
+    }
+    if {[$bterm getIoType] eq "INPUT" && !$held && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [string match *dlclkp* [$master getName]]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        if {[[$iterm getMTerm] getName] ni {CLK SCE SCD RESET_B SET_B}} {
+          dict set registers [$inst getName] $inst
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set seen {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isOutputSignal] || [$master isBlock] || [string match *dlclkp* [$master getName]]} {
+        continue
+      }
+      if {[$master isSequential]} {
+        dict set registers [$inst getName] $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict values $registers]
+}
+
+proc pin_box_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Port registers early against the mean
+# Sign-off holds the registers on port paths within a bound of the mean
+# clock arrival at every corner. Here both are the late arrivals at ss,
+# as for the gated groups, which put a gap about 5% above sign-off's, whose
+# arrivals lie midway between early and late. At the top the builders' input registers, behind no gate, stood
+# 0.547 ns before the mean at ss against 0.5 ns (Associator Route, Run 10).
+# Each leaf's registers that stand more than a tolerance before the mean at
+# ss get stages of a clock buffer ahead of their clock pins, at their
+# centre, enough to bring them to a target by a given stage delay. Returns
+# the number of stages.
+proc balance_port_registers {tolerance target stage buffer_cell skip} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set all {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match *dlclkp* [$master getName]] && [$inst findITerm CLK] ne "NULL"} {
+      dict lappend all [clock_source $inst] [clock_arrival $inst]
+    }
+  }
+  set means {}
+  dict for {port times} $all {
+    dict set means $port [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "port registers: %s registers' mean arrival %.3f ns" $port [dict get $means $port]]
+  }
+  set groups {}
+  foreach inst [port_path_registers $skip] {
+    if {[$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    set port [clock_source $inst]
+    if {![dict exists $means $port]} {
+      continue
+    }
+    set gap [expr {[dict get $means $port] - [clock_arrival $inst]}]
+    if {$gap > $tolerance} {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $inst $gap]
+    }
+  }
+  set count 0
+  dict for {net members} $groups {
+    set pins [lmap member $members { get_pins [[lindex $member 0] getName]/CLK }]
+    set gap [tcl::mathfunc::max {*}[lmap member $members { lindex $member 1 }]]
+    set xs [lmap member $members { lindex [pin_box_centre [[lindex $member 0] findITerm CLK]] 0 }]
+    set ys [lmap member $members { lindex [pin_box_centre [[lindex $member 0] findITerm CLK]] 1 }]
+    set location [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0 / $dbu}] \
+                       [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0 / $dbu}]]
+    set stages [expr {min(3, max(1, int(round(($gap - $target) / $stage))))}]
+    for {set i 0} {$i < $stages} {incr i} {
+      incr count
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location $location \
+        -buffer_name clkbuf_port_eco_$count -net_name clknet_port_eco_$count
+    }
+    puts [format "port registers on %s: %d, up to %.3f ns before the mean, %d stages" $net [llength $pins] $gap $stages]
+  }
+  return $count
+}

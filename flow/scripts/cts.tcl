@@ -455,8 +455,13 @@ if {[llength $detached_pins] > 0} {
 # The builder hangs some registers and joined pins straight on trunk nets
 # that span a millimetre, and their clock pins then see the trunk's slew.
 # On such a net each group of sinks away from the driver gets a buffer at
-# its centre.
-proc split_far_sinks {span diameter buffer_cell} {
+# its centre. The driver still ran the long wire past the sinks beside it:
+# at the top a leaf drove two of u_sync's status registers beside it and a
+# far group's buffer 480 um away, and those registers' clock pins saw
+# 238 ps of slew at tt against 150 ps (Associator Route, Run 10). A design
+# may give every group on such a net a buffer, the near ones too, so that
+# the driver drives buffers only and the net's sinks keep one depth.
+proc split_far_sinks {span diameter buffer_cell {all_groups 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set span [expr {$span * $dbu}]
@@ -484,6 +489,16 @@ proc split_far_sinks {span diameter buffer_cell} {
       lappend sinks [list $iterm [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
     }
     lassign [$driver getLocation] driver_x driver_y
+    # Whether any sink stands further from the driver than a group's
+    # diameter: then, with all_groups, the near groups take a buffer too.
+    set far 0
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $diameter} {
+        set far 1
+      }
+    }
+    set buffer_near [expr {$all_groups && $far}]
     while {[llength $sinks] > 0} {
       lassign [lindex $sinks 0] seed seed_x seed_y
       set group {}
@@ -508,7 +523,7 @@ proc split_far_sinks {span diameter buffer_cell} {
       }
       set centre_x [expr {$sum_x / [llength $group]}]
       set centre_y [expr {$sum_y / [llength $group]}]
-      if {abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $diameter} {
+      if {!$buffer_near && abs($centre_x - $driver_x) + abs($centre_y - $driver_y) <= $diameter} {
         continue
       }
       incr count
@@ -552,7 +567,94 @@ foreach {master_name pin_name} [design_setting cts_pin_buffers {}] {
 set far_span [design_setting cts_far_sink_span ""]
 if {$far_span ne ""} {
   split_far_sinks $far_span [design_setting cts_sink_cluster_diameter 40] \
-    [design_setting cts_far_sink_buffer sky130_fd_sc_hd__clkbuf_8]
+    [design_setting cts_far_sink_buffer sky130_fd_sc_hd__clkbuf_8] [design_setting cts_far_sink_all_groups 0]
+}
+
+# Long tree nets split in halves
+# The builder ends the delay chain that balances a gate tree where its
+# parent stands, and the leaves moved over their loads then spread far
+# around it: at the top delaybuf_31_core_clk, a clkbuf_16 in the middle of
+# the west leg, drove eight leaves of the builders' gates over 2.4 mm, with
+# 3 mm of wire, and the routed leaves saw 1.52 ns of slew at ss against
+# 0.75 ns (Associator Route, Run 10). A design may bound the half perimeter
+# of a tree net that drives more than two loads: the loads of a longer net
+# are cut in two across their longer side, each half gets a buffer at its
+# centre, and each half is cut again while it is too long. Every load of a
+# cut net takes one stage more, so the net's loads keep one depth.
+proc tree_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+      continue
+    }
+    lappend loads [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] {*}[pin_centre $iterm]]
+  }
+  return $loads
+}
+
+proc half_perimeter {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc bisect_loads {driver_point loads span buffer_cell} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set points [list $driver_point {*}[lmap load $loads { lrange $load 1 2 }]]
+  if {[llength $loads] <= 2 || [half_perimeter $points] <= $span} {
+    return 0
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                   >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $index $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set count 0
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set part_xs [lmap load $part { lindex $load 1 }]
+    set part_ys [lmap load $part { lindex $load 2 }]
+    set centre [list [middle $part_xs] [middle $part_ys]]
+    incr ::tree_span_count
+    insert_buffer -buffer_cell $buffer_cell -load_pins [lmap load $part { lindex $load 0 }] \
+      -location [list [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]] \
+      -buffer_name clkbuf_span_$::tree_span_count -net_name clknet_span_$::tree_span_count
+    incr count
+    incr count [bisect_loads $centre $part $span $buffer_cell]
+  }
+  return $count
+}
+
+proc split_long_tree_nets {span buffer_cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set span [expr {$span * $dbu}]
+  set ::tree_span_count 0
+  set nets 0
+  set buffers 0
+  foreach driver [$block getInsts] {
+    if {![tree_buffer $driver]} {
+      continue
+    }
+    set output [[$driver findITerm X] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      continue
+    }
+    set loads [tree_net_loads $output]
+    set added [bisect_loads [pin_centre [$driver findITerm X]] $loads $span $buffer_cell]
+    if {$added > 0} {
+      incr nets
+      incr buffers $added
+      puts [format "tree net %s: %d loads over %.0f um, %d buffers" [$output getName] [llength $loads] \
+        [expr {[half_perimeter [list [pin_centre [$driver findITerm X]] {*}[lmap load $loads { lrange $load 1 2 }]]] / double($dbu)}] $added]
+    }
+  }
+  puts "long tree nets split: $nets, buffers $buffers"
+}
+
+set tree_span [design_setting cts_tree_net_span ""]
+if {$tree_span ne ""} {
+  split_long_tree_nets $tree_span [design_setting cts_tree_net_buffer sky130_fd_sc_hd__clkbuf_16]
 }
 
 # Long clock wires
@@ -804,25 +906,8 @@ if {$gated_tolerance ne ""} {
 # buffer of the builder's far away: at the top, ring_clk's port net drove
 # both, over an antenna diode, with 1.37 ns of slew at ss (Associator
 # Route, Run 7). A design may give each clock port a buffer just inside
-# the core beside it, which then drives every load of the port's net.
-proc inside_beside_port {bterm} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  for {set step 1} {$step <= 40} {incr step} {
-    set reach [expr {int($step * 2.5 * $dbu)}]
-    foreach {dx dy} {0 1 0 -1 1 0 -1 0} {
-      set px [expr {$x + $dx * $reach}]
-      set py [expr {$y + $dy * $reach}]
-      if {[in_core $px $py]} {
-        return [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
-      }
-    }
-  }
-  return {}
-}
-
+# the core beside it, which then drives every load of the port's net
+# (inside_beside_port, geometry.tcl).
 set port_buffer_cell [design_setting cts_port_buffer ""]
 if {$port_buffer_cell ne ""} {
   foreach clock [all_clocks] {

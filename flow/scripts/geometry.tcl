@@ -43,3 +43,23 @@ proc beside_pin {inst iterm clearance} {
   }
   return {}
 }
+
+# A point just inside the core beside a port, in micrometres: inward from
+# the port's pin in steps of 2.5 um. Returns {} when none lies within 100 um.
+proc inside_beside_port {bterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set step 1} {$step <= 40} {incr step} {
+    set reach [expr {int($step * 2.5 * $dbu)}]
+    foreach {dx dy} {0 1 0 -1 1 0 -1 0} {
+      set px [expr {$x + $dx * $reach}]
+      set py [expr {$y + $dy * $reach}]
+      if {[in_core $px $py]} {
+        return [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+      }
+    }
+  }
+  return {}
+}

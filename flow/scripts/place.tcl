@@ -18,6 +18,44 @@ if {[design_setting place_buffer_gain 0] > 0} {
 }
 buffer_ports {*}$port_sides -buffer_cell sky130_fd_sc_hd__buf_4
 
+# Input buffers beside their ports
+# Global placement pulls an input's buffer towards its loads: at the top
+# ring_in_data[6]'s buffer stood 650 um from its port, and the routed port
+# net, driven by the SDC's driving cell through 11 antenna diodes, had
+# 0.825 ns of slew at ss against 0.75 ns (Associator Route, Run 10). A
+# design may put each input's buffer just inside the core beside its port,
+# so that the port drives a short net and the buffer the long one, which
+# repair then buffers.
+proc buffers_to_ports {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {![string match input* [$inst getName]] || ![string match *buf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set point [inside_beside_port $bterm]
+    if {$point eq ""} {
+      check_fail "no place in the core beside input port [$bterm getName]"
+      continue
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set master [$inst getMaster]
+    $inst setLocation [expr {int([lindex $point 0] * $dbu) - [$master getWidth] / 2}] \
+      [expr {int([lindex $point 1] * $dbu) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "input buffers moved beside their ports: $moved"
+}
+if {[design_setting place_input_buffers_at_ports 0]} {
+  buffers_to_ports
+}
+
 # Input protection
 # A hardened block's abstract gives the level above no diffusion on its
 # inputs, so that level's antenna repair puts its own diodes on every long

@@ -98,6 +98,16 @@ if {$group_tolerance ne ""} {
   set extra_touched [balance_gated_groups $group_tolerance [design_setting cts_gated_delay_buffer sky130_fd_sc_hd__clkbuf_4]]
 }
 
+# Port registers on the extraction (see clock_groups.tcl). The new stages'
+# nets are routed with the other new cells' nets below.
+set port_tolerance [design_setting eco_port_tolerance ""]
+if {$port_tolerance ne ""} {
+  set stages [balance_port_registers $port_tolerance [design_setting eco_port_target 0.3] \
+    [design_setting eco_port_stage_delay 0.23] [design_setting cts_gated_delay_buffer sky130_fd_sc_hd__clkbuf_4] \
+    [design_setting eco_port_skip {}]]
+  puts "port register stages: $stages"
+}
+
 # Setup is repaired up to a margin that a design may set, since the clock
 # buffers upsized above take setup from the paths that they launch: on the
 # top they took it from +0.801 to +0.004 ns (Associator Route, Run 7).
@@ -223,6 +233,75 @@ while {[check_antennas] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   route_changed_nets $route_options
   incr round
 }
+
+# Nets still over the antenna rule
+# A net's diodes can stand on another branch than its gate's met1 piece: on
+# the top net12060 kept a met1 side-area ratio of 405 against 400 at
+# macro_in_64110781/A (buf_6) after both rounds, with six diodes 15 um away,
+# and routed again alone it took the same wires (Associator Route, Run 11).
+# A design may give the buffers on such nets the next larger buffer, whose
+# input has more gate area, and route the nets again.
+set larger {
+  sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+  sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12
+  sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
+if {[design_setting antenna_upsize 0] && [check_antennas -report_file $reports/$::env(STAGE)_antenna_left.rpt] > 0} {
+  set handle [open $reports/$::env(STAGE)_antenna_left.rpt]
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [read $handle]] {
+    lappend names $name
+  }
+  close $handle
+  set block [ord::get_db_block]
+  set resized {}
+  global_route -start_incremental
+  foreach name [lsort -unique $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isInputSignal] && [dict exists $larger $master]} {
+        $inst swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        dict set resized [$inst getName] $inst
+        puts "antenna: [$inst getName] on $name from $master to [dict get $larger $master]"
+      }
+    }
+  }
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
+    if {![dict exists $resized [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    lassign [dict get $places [$inst getName]] location status
+    $inst setPlacementStatus $status
+    if {[dict exists $resized [$inst getName]] || [$inst getLocation] ne $location} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/$::env(STAGE)_antenna_congestion.rpt
+  route_changed_nets $route_options
+  puts "antenna: [dict size $resized] buffers upsized, [dict size $touched] nets routed again"
+}
+
 set violations 0
 if {[file exists $reports/5_4_repair_drc.rpt]} {
   set handle [open $reports/5_4_repair_drc.rpt]

@@ -40,6 +40,16 @@ GROUPS = [
 ]
 SCAN_GROUP = "scan"
 
+# Each group is judged in the mode in which its paths run: the data ports at
+# the 12.5 ns functional period, the scan ports in shift mode at the 50 ns
+# shift period (20 MHz). Functional mode holds scan_en low, so a scan port's
+# arrival there times a path that never shifts at 12.5 ns.
+GROUP_MODE = {SCAN_GROUP: "shift"}
+
+
+def judged(group, mode):
+    return GROUP_MODE.get(group, "func") == mode
+
 # ----------------------------------------------------------------------------
 # Session log and results grammar
 # ----------------------------------------------------------------------------
@@ -297,7 +307,7 @@ def engine_budgets(found, shares, overrides, failures):
 # Inputs count from the early edge at the copy's core_clk pin and outputs from
 # the late one, as the copy's capture and launch see them.
 
-def top_margins(found, engine, unread, failures):
+def top_margins(found, engine, unread, mode, failures):
     budgets = engine["budgets"]
     engines = found["design"][0][0].split() if found["design"] else []
     if engines != ENGINES:
@@ -337,7 +347,7 @@ def top_margins(found, engine, unread, failures):
         if untimed:
             seen.setdefault(name, None)
             notes["untimed"].setdefault(name, []).append(instance)
-            if name not in unread:
+            if name not in unread and judged(group_of(name, direction), mode):
                 failures.append(f"associator: {instance}/{name} has no timed path")
             continue
         if clock != "core_clk":
@@ -358,6 +368,8 @@ def top_margins(found, engine, unread, failures):
             failures.append(f"associator: {instance}'s pins differ from the engine's ports "
                             f"(missing {missing}, extra {extra})")
         for group, direction, _ in GROUPS:
+            if not judged(group, mode):
+                continue
             members = [name for name, entry in budgets.items()
                        if entry["group"] == group and entry["direction"] == direction]
             timed = []
@@ -434,6 +446,10 @@ def summary(args, inputs, sessions, engine, tree, reference, rows, notes, clocks
                      f"{f'{timed}/{members}':>7}")
     lines.append("")
 
+    others = sorted({f"{group} {'in' if direction == 'input' else 'out'}" for group, direction, _ in GROUPS
+                     if not judged(group, args.mode)})
+    if others:
+        lines.append(f"Judged in the other mode: {', '.join(others)}")
     for key, label in (("held", "Held by case analysis, not timed"), ("untimed", "No timed path (unread in the engine)")):
         for name, instances in sorted(notes[key].items()):
             lines.append(f"{label}: {name} at {', '.join(sorted(instances))}")
@@ -498,7 +514,7 @@ def main():
                 failures.append(f"pair_engine: reference latency {reference[1]} ns lies outside the view's tree")
         engine = engine_budgets(alone, shares, overrides, failures)
         if engine and top["design"]:
-            rows, table, notes, clocks = top_margins(top, engine, unread, failures)
+            rows, table, notes, clocks = top_margins(top, engine, unread, args.mode, failures)
             with open(out / "pins.tsv", "w") as pins:
                 pins.write("instance\tgroup\tdirection\tpin\tarrival_or_required_ns\tbudget_ns\tmargin_ns\n")
                 for instance, group, direction, name, relative, budget, margin in table:
