@@ -296,12 +296,12 @@ listed in the table below.
 |      | ports before timing any        |          |                                  |                                |
 |      | layout.                        |          |                                  |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| G2   | At the 12.5 ns func period the | risk     | The engine's scan pins move to   | Budget check of run            |
-|      | top has 2.5 ns of wire from    |          | the west end of its pin order at | associator_route_10.           |
-|      | its south-edge scan ports to   |          | its next build, which saves      |                                |
-|      | the engines' scan pins. The    |          | about 530 um. The budget check   |                                |
-|      | pins of the north-east engine  |          | of make signoff reports the      |                                |
-|      | are 2,596 um away, and         |          | figure.                          |                                |
+| G2   | At the 12.5 ns func period the | risk     | Scan paths run only in shift     | Budget check in shift mode of  |
+|      | top has 2.5 ns of wire from    |          | mode, at 50 ns, where the top    | run associator_route_11 (6.3   |
+|      | its south-edge scan ports to   |          | has 10 ns. The budget check      | to 8.6 ns to spare). The       |
+|      | the engines' scan pins. The    |          | judges the scan ports there, and | engine's scan pins stay where  |
+|      | pins of the north-east engine  |          | the pins stay.                   | they are.                      |
+|      | are 2,596 um away, and         |          |                                  |                                |
 |      | scan_in[8] took 2.645 ns at    |          |                                  |                                |
 |      | the global route.              |          |                                  |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
@@ -315,21 +315,21 @@ listed in the table below.
 |      | of about 1.3 mm where they are |          |                                  |                                |
 |      | 2.9 to 4.1 mm.                 |          |                                  |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
-| G4   | The top edges of u_bank0 and   | risk     | Widen the tolerance to 0.12 um   | Run associator_route_10 (route |
+| G4   | The top edges of u_bank0 and   | risk     | Widen the tolerance to 0.12 um   | Run associator_route_11 (route |
 |      | u_bank1 stand 1.98 um off 0.8  |          | or the search, which gives y =   | and sign-off DRC).             |
 |      | um above a multiple of 6.9 um, |          | 391.68 um, at the next           |                                |
 |      | since no row within twelve of  |          | floorplan. The detailed route of |                                |
-|      | the target met the 0.1 um      |          | run associator_route_10 reached  |                                |
+|      | the target met the 0.1 um      |          | run associator_route_11 reached  |                                |
 |      | tolerance in the new outline.  |          | every pin of both banks.         |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
 | G5   | The longest read run grew from | risk     | The budget check on the          | Budget check of run            |
-|      | 3,925 um to 4,055 um (u_bank6  |          | extracted top decides.           | associator_route_10.           |
-|      | to u_engine3), where route 9   |          |                                  |                                |
-|      | kept only 0.27 ns of its       |          |                                  |                                |
+|      | 3,925 um to 4,055 um (u_bank6  |          | extracted top decides.           | associator_route_11 (0.071 ns  |
+|      | to u_engine3), where route 9   |          |                                  | to spare at load_phi[6] of     |
+|      | kept only 0.27 ns of its       |          |                                  | u_engine3).                    |
 |      | budget at extraction.          |          |                                  |                                |
 +------+--------------------------------+----------+----------------------------------+--------------------------------+
 | G6   | The met5 straps cross the      | minor    | Moving the north pair down two   | Sign-off drop check of run     |
-|      | mirrored pair at other heights |          | rows aligns them. The drop check | associator_route_10.           |
+|      | mirrored pair at other heights |          | rows aligns them. The drop check | associator_route_11.           |
 |      | of the engine than the south   |          | of the sign-off judges the grid  |                                |
 |      | pair (5.44 and 19.04 um        |          | as it is.                        |                                |
 |      | against 13.6 and 27.2 um), and |          |                                  |                                |

@@ -173,11 +173,9 @@ scan_out (outputs)                       the period, and the chains pass straigh
 
 ``signoff/checks/budgets.py`` reads the top's extracted layout at ss and
 reports, for each copy and port group, the worst arrival at the engine's
-inputs and the required time at its outputs against these budgets. On
-the top of run ``associator_route_10`` every data group holds at all four
-copies but one load input of ``u_engine3``, which misses by 0.018 ns. The
-scan inputs of three copies miss by 1.16 to 1.41 ns and those of
-``u_engine2`` by 0.086 ns: the chains run up to 2.6 mm from the south
-edge to the scan pins at the east end of each engine's pin edge. Moving
-the engine's scan pins to the west end of its pin order is the fix at its
-next build.
+inputs and the required time at its outputs against these budgets. The
+data ports are judged in the functional mode and the scan ports in shift
+mode, where their paths run. On the top of run ``associator_route_11``
+every group holds at all four copies. The least margin of a data group is
+0.071 ns (``load_phi[6]`` of ``u_engine3``), and the scan groups keep 6.3
+to 8.6 ns.

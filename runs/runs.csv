@@ -35,3 +35,4 @@ pair_engine_attempt_c,pair_engine,5_2_grt,0.341,0.000,0.052,410,,203154,efda633,
 pair_engine_eco_1_start_10,pair_engine,7_eco detailed route stopped,,,,17099,46363,,1cfde4a,2026-12-25
 pair_engine_route_11,pair_engine,6_final,0.628,0.000,0.047,427,0,203225,581a70f,2026-12-25
 associator_route_10,associator,6_final,-0.086,-0.121,0.022,0,0,4058064,af83036,2026-12-25
+associator_route_11,associator,6_final,0.054,0.000,0.021,0,0,4055331,de9c091,2026-12-25
