@@ -5,7 +5,7 @@
 THREADS ?= 4
 FLOW    := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
 
-.PHONY: all test ci model-check sizes bench engine top views handoff signoff engine-early-views eco eco-engine eco-top eco-source clean
+.PHONY: all test ci model-check sizes bench engine top views handoff handoff-frozen handoff-eco signoff engine-early-views eco eco-engine eco-top eco-source clean
 
 all: top
 
@@ -138,12 +138,16 @@ define handoff_level
 	for corner in ss tt ff; do cp $(3)/6_final.$$corner.spef $(HANDOFF)/$(2)/$(4).$$corner.spef; done
 endef
 
-handoff: top eco
+handoff: handoff-frozen handoff-eco
+	ls -lR $(HANDOFF)
+
+handoff-frozen: top
 	$(call handoff_level,$(ENGINE_FLOW),pair_engine,build/pair_engine,pair_engine)
 	$(call handoff_level,$(TOP_FLOW),associator,build/associator,associator)
+
+handoff-eco: eco
 	$(call handoff_level,$(ECO_ENGINE_FLOW),pair_engine_eco,build/pair_engine_eco,pair_engine)
 	$(call handoff_level,$(ECO_TOP_FLOW),associator_eco,build/associator_eco,associator)
-	ls -lR $(HANDOFF)
 
 # ----------------------------------------------------------------------------
 # Sign-off
