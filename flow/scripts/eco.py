@@ -211,7 +211,6 @@ class Patch:
         # the place of their driver
         self.existing = collections.defaultdict(list)
         self.target = None
-        self.places = {}
         self.copy_cache = {}
         for bit, names in old.names.items():
             identity = signature(old, bit, table)
@@ -359,8 +358,6 @@ class Patch:
         cell = self.new.cells[cell_name]
         inst = odb.dbInst_create(self.block, self.new.master(cell), self.fresh("cell"))
         self.created.append(inst.getName())
-        if self.target is not None:
-            self.places[inst.getName()] = self.target
         net = odb.dbNet_create(self.block, self.fresh("net"))
         inst.findITerm(pin).connect(net)
         self.nets[identity] = net
@@ -437,46 +434,6 @@ def sweep(block, touched):
     return removed
 
 
-def place_new(block, cells, places):
-    # A new gate starts at the register that its cone feeds. The middle of
-    # the cells that it connects to lies at the middle of the matrix for a
-    # gate on the row and column buses, and the first ECO of the engine,
-    # which placed its gates so, more than doubled the demand on met2 there
-    # (Pair Engine ECO, Run 1).
-    pending = []
-    for inst in cells:
-        if inst.getName() in places:
-            inst.setLocation(*places[inst.getName()])
-            inst.setPlacementStatus("PLACED")
-        else:
-            pending.append(inst)
-    for _ in range(8):
-        waiting = []
-        for inst in pending:
-            points = []
-            for iterm in inst.getITerms():
-                net = iterm.getNet()
-                if net is None or net.getSigType() in ("POWER", "GROUND"):
-                    continue
-                for other in net.getITerms():
-                    other_inst = other.getInst()
-                    if other_inst != inst and other_inst.isPlaced():
-                        points.append(other_inst.getLocation())
-                for bterm in net.getBTerms():
-                    for bpin in bterm.getBPins():
-                        box = bpin.getBBox()
-                        points.append(((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2))
-            if not points:
-                waiting.append(inst)
-                continue
-            inst.setLocation(sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points))
-            inst.setPlacementStatus("PLACED")
-        pending = waiting
-        if not pending:
-            return
-    sys.exit(f"eco.py: {len(pending)} new cells connect to nothing placed")
-
-
 # ----------------------------------------------------------------------------
 # Session
 # ----------------------------------------------------------------------------
@@ -537,7 +494,6 @@ if __name__ == "__main__":
             patch.reconnect(inst.findITerm(pin), bit)
     swept = sweep(block, patch.touched)
     new_cells = [block.findInst(name) for name in patch.created if block.findInst(name) is not None]
-    place_new(block, new_cells, patch.places)
     log(f"eco: {len(new_cells)} cells created, {swept} dead cells swept, "
         f"{len(removed)} registers removed, {len(patch.touched)} nets touched")
 

@@ -6,12 +6,47 @@
 set reports $::env(REPORT_DIR)
 set_propagated_clock [all_clocks]
 
+# Placement of the new cells
+# The frozen cells are locked and the new cells are placed by their nets.
+# Incremental placement ignores -density and spreads its cells at the
+# uniform density of the free area (0.27 here), which strewed the new gates
+# over the whole core: wire length +26%, global route at 102.8% of its
+# tracks with 17,099 overflowing edges (Pair Engine ECO, Run 1). A full
+# placement run with the frozen cells fixed keeps the density given. At
+# 0.56, 0.75 and 0.85 the global route overflowed on 3,279, 2,333 and 1,674
+# edges, and without the padding on 2,781 at 0.85.
+set movable {}
+foreach name $::eco_new {
+  dict set movable $name 1
+}
+set statuses {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $movable $name]} {
+    $inst setPlacementStatus UNPLACED
+    continue
+  }
+  dict set statuses $name [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
+global_placement -density [design_setting eco_place_density 0.85] -pad_left 1 -pad_right 1
+
 # Parasitics
 # Unchanged nets keep the frozen design's extraction, and the patch's nets
-# get an estimate.
+# get an estimate. The frozen extraction still names the nets and pins that
+# the patch removed or rewired, and the log check would stop the stage on
+# the thousands of warnings about them, so these three are suppressed while
+# it is read.
 estimate_parasitics -placement
+set spef_messages {1648 1650 1651}
+foreach id $spef_messages {
+  suppress_message STA $id
+}
 foreach corner {ss tt ff} {
   read_spef -corner $corner $::env(ECO_SPEF_BASE).$corner.spef
+}
+foreach id $spef_messages {
+  unsuppress_message STA $id
 }
 report_stage 7_eco_before
 
@@ -27,30 +62,17 @@ if {[sta::worst_slack_cmd max] < 0} {
 repair_timing -hold -hold_margin [design_setting eco_hold_margin 0.02] -allow_setup_violations \
   -max_buffer_percent [design_setting hold_buffer_percent 20]
 
-# Only new, repaired and resized cells move
-set movable {}
-foreach name $::eco_new {
-  dict set movable $name 1
-}
-set statuses {}
+# Legalisation
+# The new cells, the repair's buffers and resized cells move, the rest
+# keep their places.
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[dict exists $movable $name] || ![dict exists $snapshot $name]
-      || [dict get $snapshot $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $snapshot $name] || [dict get $snapshot $name] ne [[$inst getMaster] getName]} {
     dict set movable $name 1
-    continue
+    dict unset statuses $name
+    $inst setPlacementStatus PLACED
   }
-  dict set statuses $name [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
 }
-# The new gates are placed by their nets among the locked frozen cells.
-# Started on the registers that their cones feed and only legalised, they
-# spread up to 89 um and raised the engine's wire length by 52% (Pair
-# Engine ECO, Run 1).
-foreach name [dict keys $movable] {
-  [[ord::get_db_block] findInst $name] setPlacementStatus UNPLACED
-}
-global_placement -incremental -density [design_setting eco_place_density 0.7] -pad_left 1 -pad_right 1
 detailed_placement
 dict for {name status} $statuses {
   [[ord::get_db_block] findInst $name] setPlacementStatus $status
@@ -93,16 +115,12 @@ if {[design_setting route_allow_congestion 0]} {
 global_route -congestion_iterations 100 -congestion_report_file $reports/7_eco_congestion.rpt -verbose \
   {*}$route_congestion
 
-# Detailed route and antennas
-set route_options [list -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
-detailed_route {*}$route_options
-set round 0
-while {[check_antennas] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
-  repair_antennas -iterations 5 -ratio_margin [design_setting antenna_ratio_margin 30] \
-    {*}[design_setting antenna_route_options {}]
-  detailed_route {*}$route_options
-  incr round
-}
+# Detailed route
+# Antennas are left to the repair round, which takes the route stage's
+# antenna rounds in a session of its own. Here repair_antennas crashed in
+# its diode placement (segmentation fault in setDiodeLoc) after the route
+# had ended clean, and the routed database was lost with the session.
+detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 set violations 0
 if {[file exists $reports/7_eco_drc.rpt]} {
   set handle [open $reports/7_eco_drc.rpt]
