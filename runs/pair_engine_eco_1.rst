@@ -173,3 +173,57 @@ at 36%, and the change touches all 36 evaluators. The ECO has still not
 produced a routed engine, and its sign-off, the top's ECO and the
 hand-off of the ECO release were not run.
 
+
+6. Starts 11 and 12, the placement of the new cells
+===================================================
+
+Start 10's "within 1%" was the detailed placer's own figure before and
+after legalisation. Measured the same way on both databases (half
+perimeter from cell centres over the signal nets, diodes left out), the
+frozen engine has 764,120 um of wire and start 10's placement 966,625 um,
+26.5% more. ``global_placement -incremental`` ignores ``-density``: its
+log gave a target density of 0.2726 where 0.7 was asked, so the new
+gates were spread over all the free area of the core. A control global
+route of the frozen database with its wires removed needed 81.05% of the
+tracks with 861 overflowing edges, and start 10 needed 27% more tracks.
+
+The new cells are now placed by a full placement with every frozen cell
+locked, at a density of 0.85 (``eco_place_density``) with one site of
+padding. Placement trials on copies were judged at global route with the
+figures in the table below.
+
+=============================== ============ ========= ===========
+Placement of the new cells      Wire length  GR usage  Overflow
+=============================== ============ ========= ===========
+Wire length only, legalised     827,673 um   91.87%    10,458
+Density 0.56                    817,602 um   86.94%    3,279
+Density 0.75                    790,789 um   83.26%    2,333
+Density 0.85                    786,716 um   82.84%    1,674
+Density 0.85, no padding        784,853 um   83.53%    2,781
+Density 0.92                    785,429 um   82.99%    1,723
+=============================== ============ ========= ===========
+
+In the stage at 4 threads, the placement at 0.85 gave 2,357 overflowing
+edges (1,213 on met3) and 83.0% of the tracks. The detailed route fell
+steadily, at 1.3 to 1.4 times the frozen route's passes, and ended clean
+after 21 passes and 85 minutes (start 11: 19,754, 11,222, 10,513, 4,506,
+2,429, 1,311 and so on to 0). ``repair_antennas`` then crashed in its
+diode placement (a segmentation fault in ``setDiodeLoc``) and the session
+lost the routed database. Start 12 leaves the antennas to the repair
+round and wrote ``7_eco.odb`` with no violation, 63 nets over the antenna
+rule and 1,006,548 um of routed wire (route 11: 970,075 um). The frozen
+extraction's warnings on the swept nets are held back while it is read.
+
+Starts 11 and 12 ran at 4 threads (``THREADS=4 ROUTE_THREADS=4``). The
+ECO's make targets run at the project's 8 threads, at which the route has
+not been run.
+
+The repair round (``7_eco_repair``) was started on start 12's database
+at 4 threads. On the ECO's extraction setup stood at -1.031 ns at ss
+(TNS -9.048 ns): the frozen register ``u_loader.g_word[2].eval_word_q[48]``
+(dfxtp_1) now drives the new gates with 0.27 pF and 3.9 ns of slew. The
+round's electrical repair resized 72 cells and buffered 50 nets for 79
+slew and 9 capacitance violations, and its detailed route of the 250
+changed nets started at 37,590 violations. It had not ended when the
+session closed, so the ECO's timing after repair, its sign-off, the top's
+ECO and the ECO's hand-off were not run.
