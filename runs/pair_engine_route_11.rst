@@ -74,3 +74,14 @@ take about 20,000 um2 at either start.
 
 Its sign-off follows (``pair_engine_signoff_6``). These views are the
 top's from run ``associator_route_10`` on.
+
+Rebuild from an empty build folder
+==================================
+
+The engine was built again by ``make top THREADS=8`` in a fresh clone of
+commit b351633 with an empty ``build/``. Its synthesized netlist, its
+abstract and its ss view are identical to this run's, and its final
+report gives the same figures (setup +0.628 ns, hold +0.047 ns, 203,225
+um2). Its GDS has the same 3,205,439 records, and differs only in the date
+stamps of the library and its 116 structures. The top's part of that
+rebuild did not finish within the session, and no sign-off was run on it.
