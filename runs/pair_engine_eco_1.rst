@@ -224,6 +224,7 @@ at 4 threads. On the ECO's extraction setup stood at -1.031 ns at ss
 (dfxtp_1) now drives the new gates with 0.27 pF and 3.9 ns of slew. The
 round's electrical repair resized 72 cells and buffered 50 nets for 79
 slew and 9 capacitance violations, and its detailed route of the 250
-changed nets started at 37,590 violations. It had not ended when the
-session closed, so the ECO's timing after repair, its sign-off, the top's
-ECO and the ECO's hand-off were not run.
+changed nets started at 37,590 violations and fell to 25,579, 23,567 and
+20,396 in its next passes. It was stopped there at the end of the
+session, so the ECO's timing after repair, its sign-off, the top's ECO
+and the ECO's hand-off were not run.

@@ -84,4 +84,7 @@ abstract and its ss view are identical to this run's, and its final
 report gives the same figures (setup +0.628 ns, hold +0.047 ns, 203,225
 um2). Its GDS has the same 3,205,439 records, and differs only in the date
 stamps of the library and its 116 structures. The top's part of that
-rebuild did not finish within the session, and no sign-off was run on it.
+rebuild matched run ``associator_route_11`` up to its global route (the
+same setup +0.787 ns, hold +0.083 ns, 482,823 tracks of demand and
+4,042,427 um of wire). It was stopped in its detailed route at the end of
+the session, and no sign-off was run on it.
