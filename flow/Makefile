@@ -182,10 +182,11 @@ $(BUILD_DIR)/7_eco.%.spef: $(BUILD_DIR)/7_eco.odb $(FLOW_DIR)/scripts/extract.tc
 	  || { tail -n 30 $(LOG_DIR)/7_eco_extract_$*.log; exit 1; }
 	$(CHECK_LOG) $(LOG_DIR)/7_eco_extract_$*.log
 
-$(eval $(call stage_rule,7_eco_repair,$(BUILD_DIR)/7_eco.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(ECO_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+# Its global route's overflow is left to the routed wires (repair.tcl).
+$(eval $(call stage_rule,7_eco_repair,$(BUILD_DIR)/7_eco.odb,$(FLOW_DIR)/scripts/repair.tcl,REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(ECO_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) REPAIR_ALLOW_CONGESTION=1))
 $(STAMP_DIR)/7_eco_repair: $(ECO_SPEFS)
 else
-$(eval $(call stage_rule,7_eco,$(ECO_BASE)/6_final.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(ECO_FROZEN),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+$(eval $(call stage_rule,7_eco,$(ECO_BASE)/6_final.odb,$(FLOW_DIR)/scripts/repair.tcl,REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(ECO_FROZEN),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) REPAIR_ALLOW_CONGESTION=1))
 endif
 endif
 $(eval $(call stage_rule,5_5_fill,$(FILL_INPUT),$(FLOW_DIR)/scripts/fill.tcl,$(OPENROAD_RUN),))

@@ -42,6 +42,21 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 remove_fillers
 global_route -start_incremental
+
+# Overflow left by the global route
+# While any edge overflows, an incremental global route reroutes every net
+# that crosses an overflowing edge, changed or not, and the detailed router
+# then routes those nets again from scratch. The ECO of the engine kept
+# 2,357 overflowing edges from its global route, which its detailed route
+# resolved. Its repair round touched 250 nets, but the incremental route
+# gave 1,667 nets new guides (107 with the overflow allowed), and the
+# detailed router's first pass ended at 37,590 violations (Pair Engine ECO,
+# Run 1). An ECO round may leave that overflow to the routed wires
+# (REPAIR_ALLOW_CONGESTION=1), so that only the changed nets get new guides.
+set incremental_congestion {}
+if {[info exists ::env(REPAIR_ALLOW_CONGESTION)] && $::env(REPAIR_ALLOW_CONGESTION)} {
+  set incremental_congestion -allow_congestion
+}
 # Ports held by case analysis
 # The resizer leaves a net alone whose value case analysis fixes: the top's
 # test_mode net ran from the south edge to the reset bypasses unbuffered,
@@ -185,7 +200,7 @@ foreach net [dict values $touched] {
   }
 }
 puts "repair touched [dict size $touched] nets"
-global_route -end_incremental -congestion_report_file $reports/5_4_repair_congestion.rpt
+global_route -end_incremental {*}$incremental_congestion -congestion_report_file $reports/5_4_repair_congestion.rpt
 
 # Detailed route of the changed nets
 # The router can stop on a pin of an unchanged cell that lost its access
@@ -229,7 +244,7 @@ set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 set round 0
 while {[check_antennas] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
   repair_antennas -iterations 5 -ratio_margin [design_setting antenna_ratio_margin 30] \
-    {*}[design_setting antenna_route_options {}]
+    {*}[design_setting antenna_route_options {}] {*}$incremental_congestion
   route_changed_nets $route_options
   incr round
 }
@@ -297,7 +312,8 @@ if {[design_setting antenna_upsize 0] && [check_antennas -report_file $reports/$
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $reports/$::env(STAGE)_antenna_congestion.rpt
+  global_route -end_incremental {*}$incremental_congestion \
+    -congestion_report_file $reports/$::env(STAGE)_antenna_congestion.rpt
   route_changed_nets $route_options
   puts "antenna: [dict size $resized] buffers upsized, [dict size $touched] nets routed again"
 }
