@@ -137,10 +137,19 @@ budgets_shift       pass     scan groups with 6.3 to 8.6 ns to spare
 xprop               pass
 =================== ======== ==================================================
 
-The flat session still reports 38,476 data pins over 0.75 ns at ss inside
-the engines (1.338 ns on the same pins of all four copies), where the
-engine's own sign-off finds none. The flat check judges only clock pins,
-and the cause of the difference was not looked into.
+The flat session still reports 38,476 data pins over their limit at ss,
+where the engine's own sign-off finds none. The flat check judges only
+clock pins. Its ``slew_violators.rpt`` (func, ss) was read afterwards:
+144 of the pins are SRAM address and mask pins against the view's 0.04 ns
+(held to 0.75 ns by sign-off's macro pin setting), and 38,332 lie inside
+the four engines against 0.75 ns, up to 1.338 ns (``u_engine*/_35746_/A1``,
+510 pins in each matrix and 362 in each loader). The top's SDC sets its
+0.75 ns as a limit on the whole design, which the flat session applies to
+the engines' cells too. The engine's SDC sets no design limit, so the
+engine is held to the Liberty's 1.5 ns at ss, which the pins meet. The
+two levels thus hold different slew limits. This is a weakness of the
+constraints, not a failure of either sign-off, and it is not mended in
+the frozen design.
 
 5. Not run
 ==========

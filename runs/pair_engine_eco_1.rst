@@ -228,3 +228,38 @@ changed nets started at 37,590 violations and fell to 25,579, 23,567 and
 20,396 in its next passes. It was stopped there at the end of the
 session, so the ECO's timing after repair, its sign-off, the top's ECO
 and the ECO's hand-off were not run.
+
+
+7. Start 12's repair round, routed
+==================================
+
+The stopped repair round of section 6 was read again. Its detailed route
+had rerouted the whole engine: the first pass changed the routed wire
+length from 1,006,548 um to 979,414 um and put 19,368 shorts on met1, for
+250 changed nets. A detailed route of start 12's database alone, with its
+stored guides, ended its first pass at 0 violations, so the routed wires
+were sound. The guides were not: the repair round's incremental global
+route gave 1,667 nets new guides, since while any edge overflows it
+reroutes every net that crosses an overflowing edge, and start 12 kept
+2,357 such edges from its global route. The detailed router then routed
+those nets again from scratch. With the overflow allowed in the
+incremental route, 107 nets got new guides (a trial on the same database
+up to the end of the incremental route). The ECO's repair rounds now run
+with ``REPAIR_ALLOW_CONGESTION=1`` (``flow/scripts/repair.tcl``); the
+frozen repair rounds run without it and are unchanged.
+
+With the setting, the round's detailed route went 3,527, 1,058, 906, 524,
+380, 334, 256, 168, 56, 9, 7, 7 and 0 violations in 14 passes, about
+3 minutes each at 4 threads. ``repair_antennas`` then crashed again in
+``setDiodeLoc``, as in start 11. The cause: it names its diodes
+``ANTENNA_<n>`` upwards from the first free number, and
+``dbInst::create`` gives no instance when a later number is taken. The
+frozen engine numbers its 244 diodes without a gap, and the ECO's sweep
+removed 14 of them with their nets (``ANTENNA_1`` to ``9``, ``51``,
+``174``, ``175``, ``180`` and ``214``), so the first free number was 1 and
+the tenth diode collided with ``ANTENNA_10``. The repair stage now gives
+the highest-numbered diodes the free numbers before its antenna rounds,
+which renames 14 frozen diodes of the ECO and none in a design without a
+gap. On start 12's database, ``repair_antennas`` then inserted its diodes
+and left no violation at its own check. The round was run again from the
+start.
