@@ -129,11 +129,11 @@ $(eval $(call stage_rule,4_place,$(BUILD_DIR)/4_2_scan.odb,$(FLOW_DIR)/scripts/p
 $(eval $(call stage_rule,5_1_cts,$(BUILD_DIR)/4_place.odb,$(FLOW_DIR)/scripts/cts.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/geometry.tcl $(wildcard $(DESIGN_DIR)/clock_tree.tcl)))
 $(eval $(call stage_rule,5_2_grt,$(BUILD_DIR)/5_1_cts.odb,$(FLOW_DIR)/scripts/grt.tcl,$(OPENROAD_RUN),$(TIMING_INPUTS)))
 $(eval $(call stage_rule,5_3_route,$(BUILD_DIR)/5_2_grt.odb,$(FLOW_DIR)/scripts/route.tcl,$(ROUTE_RUN),$(TIMING_INPUTS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
-$(eval $(call stage_rule,5_4_repair,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(ROUTE_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+$(eval $(call stage_rule,5_4_repair,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(ROUTE_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 # A second ECO round reads the extraction of the first, since the nets
 # that the first round made were sized on an estimate.
 REPAIR_SPEFS := $(BUILD_DIR)/5_4_repair.ss.spef $(BUILD_DIR)/5_4_repair.tt.spef $(BUILD_DIR)/5_4_repair.ff.spef
-$(eval $(call stage_rule,5_4_repair_2,$(BUILD_DIR)/5_4_repair.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(REPAIR_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+$(eval $(call stage_rule,5_4_repair_2,$(BUILD_DIR)/5_4_repair.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(REPAIR_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 # ROUTE_REPAIR=0 fills the routed database as it stands, 1 after one ECO
 # round and 2 after two
 ROUTE_REPAIR ?= 1
@@ -149,7 +149,7 @@ FILL_INPUT   := $(BUILD_DIR)/$(if $(filter 2,$(ROUTE_REPAIR)),5_4_repair_2,$(if 
 ECO_BASE  ?=
 ECO_STAGE ?= netlist
 ifneq ($(ECO_BASE),)
-FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_repair,7_eco).odb
+FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_antenna,7_eco).odb
 ECO_FROZEN := $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.ss.spef $(ECO_BASE)/6_final.tt.spef $(ECO_BASE)/6_final.ff.spef
 
 $(BUILD_DIR)/%_synth.json: $(BUILD_DIR)/%_synth.v
@@ -182,11 +182,13 @@ $(BUILD_DIR)/7_eco.%.spef: $(BUILD_DIR)/7_eco.odb $(FLOW_DIR)/scripts/extract.tc
 	  || { tail -n 30 $(LOG_DIR)/7_eco_extract_$*.log; exit 1; }
 	$(CHECK_LOG) $(LOG_DIR)/7_eco_extract_$*.log
 
-# Its global route's overflow is left to the routed wires (repair.tcl).
-$(eval $(call stage_rule,7_eco_repair,$(BUILD_DIR)/7_eco.odb,$(FLOW_DIR)/scripts/repair.tcl,REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(ECO_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) REPAIR_ALLOW_CONGESTION=1))
+# Its global route's overflow is left to the routed wires (repair.tcl), and
+# its antenna rounds run in a stage of their own (antenna.tcl).
+$(eval $(call stage_rule,7_eco_repair,$(BUILD_DIR)/7_eco.odb,$(FLOW_DIR)/scripts/repair.tcl,ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(ECO_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1))
 $(STAMP_DIR)/7_eco_repair: $(ECO_SPEFS)
+$(eval $(call stage_rule,7_eco_antenna,$(BUILD_DIR)/7_eco_repair.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 else
-$(eval $(call stage_rule,7_eco,$(ECO_BASE)/6_final.odb,$(FLOW_DIR)/scripts/repair.tcl,REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(ECO_FROZEN),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) REPAIR_ALLOW_CONGESTION=1))
+$(eval $(call stage_rule,7_eco,$(ECO_BASE)/6_final.odb,$(FLOW_DIR)/scripts/repair.tcl,REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(ECO_FROZEN),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) REPAIR_ALLOW_CONGESTION=1))
 endif
 endif
 $(eval $(call stage_rule,5_5_fill,$(FILL_INPUT),$(FLOW_DIR)/scripts/fill.tcl,$(OPENROAD_RUN),))

@@ -53,20 +53,9 @@ global_route -start_incremental
 # detailed router's first pass ended at 37,590 violations (Pair Engine ECO,
 # Run 1). An ECO round may leave that overflow to the routed wires
 # (REPAIR_ALLOW_CONGESTION=1), so that only the changed nets get new guides.
-#
-# In the same round, repair_antennas ran its five iterations on the routed
-# wires: after the first had placed 156 diodes, the second put jumpers on
-# three nets, and the detailed route that followed started at 8,701
-# violations (the frozen top's antenna round at 821) and left net705's
-# two pins unconnected (DRT-0206). OpenROAD warns that on detailed
-# routing it should run one iteration (GRT-0121). Such a round therefore
-# runs one iteration, and the next antenna round takes what is left after
-# a detailed route.
 set incremental_congestion {}
-set antenna_iterations 5
 if {[info exists ::env(REPAIR_ALLOW_CONGESTION)] && $::env(REPAIR_ALLOW_CONGESTION)} {
   set incremental_congestion -allow_congestion
-  set antenna_iterations 1
 }
 # Ports held by case analysis
 # The resizer leaves a net alone whose value case analysis fixes: the top's
@@ -252,41 +241,14 @@ route_changed_nets $route_options
 # antenna rule after the first ECO (Associator Route, Run 5), so the ECO
 # takes the route stage's antenna rounds too.
 #
-# repair_antennas names its diodes ANTENNA_<n> upwards from the first free
-# number and crashes when a later number is taken (dbInst::create gives no
-# instance, and setDiodeLoc reads it: a segmentation fault). The engine's
-# ECO swept 14 frozen diodes with their nets, which left ANTENNA_1 to 9 and
-# five numbers below ANTENNA_244 free, and both its antenna repairs crashed
-# so (Pair Engine ECO, Run 1). The highest-numbered diodes therefore take
-# the free numbers first, so that the numbers run without a gap. A design
-# whose diodes are numbered without a gap keeps every name.
-proc close_diode_numbers {} {
-  set taken {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
-      dict set taken $number $inst
-    }
-  }
-  set numbers [lsort -integer [dict keys $taken]]
-  set renamed 0
-  for {set number 1} {$number <= [llength $numbers]} {incr number} {
-    if {[dict exists $taken $number]} {
-      continue
-    }
-    set last [lindex $numbers end]
-    set numbers [lrange $numbers 0 end-1]
-    puts "antenna: ANTENNA_$last renamed ANTENNA_$number"
-    [dict get $taken $last] rename ANTENNA_$number
-    incr renamed
-  }
-  puts "antenna: $renamed diodes renumbered"
-}
+# Diodes are numbered without a gap first (see antenna_procs.tcl).
+source $::env(FLOW_DIR)/scripts/antenna_procs.tcl
 close_diode_numbers
 
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
 set round 0
 while {[check_antennas] > 0 && $round < $::env(ROUTE_ANTENNA_ROUNDS)} {
-  repair_antennas -iterations $antenna_iterations -ratio_margin [design_setting antenna_ratio_margin 30] \
+  repair_antennas -iterations 5 -ratio_margin [design_setting antenna_ratio_margin 30] \
     {*}[design_setting antenna_route_options {}] {*}$incremental_congestion
   route_changed_nets $route_options
   incr round
