@@ -8,6 +8,21 @@ source $::env(FLOW_DIR)/scripts/clock_groups.tcl
 
 set ::clock_tree_built 1
 open_stage {ss tt ff}
+
+# Repairs that sign-off needs, and no others
+# The top takes new views of its blocks after an ECO and keeps its signed
+# off placement and netlist except where the new views break its
+# sign-off. A round with REPAIR_FAILING_ONLY=1 therefore repairs only
+# what fails: no margins on slew, capacitance, setup and hold, and none of
+# the clock balancing below, which the frozen rounds have done.
+if {[info exists ::env(REPAIR_FAILING_ONLY)] && $::env(REPAIR_FAILING_ONLY)} {
+  foreach setting {eco_slew_margin eco_cap_margin eco_setup_margin eco_hold_margin} {
+    set ::$setting 0
+  }
+  foreach setting {eco_clock_slew eco_gated_tolerance eco_port_tolerance} {
+    unset -nocomplain ::$setting
+  }
+}
 set_propagated_clock [all_clocks]
 set reports $::env(REPORT_DIR)
 
