@@ -263,3 +263,24 @@ which renames 14 frozen diodes of the ECO and none in a design without a
 gap. On start 12's database, ``repair_antennas`` then inserted its diodes
 and left no violation at its own check. The round was run again from the
 start.
+
+Its detailed route repeated the passes above exactly, and its antenna
+round renumbered 14 diodes and placed 156 diodes on 121 violations, with
+three jumpers in a second iteration. The detailed route that followed
+started at 8,701 violations and stopped with net705's two pins left
+unconnected (DRT-0206, ``u_loader.g_word[4].stage_word_q[23]`` and
+``g_word[5]``). With one iteration of ``repair_antennas``, which OpenROAD
+advises on routed wires (GRT-0121), a third run gave the same: 156
+diodes, no jumper, 8,867 violations and the same break. A trial of the
+antenna repair alone on start 12's routed database, in a fresh session
+(one iteration, overflow allowed, then a detailed route at 3 threads),
+went 988, 613, 523 and 410 violations in its first four passes and was
+stopped there. The difference was the session. A likely cause, which was
+not traced in OpenROAD's source: after the repair round's incremental
+route the global router's own routes no longer follow the detailed
+wires, and the repair writes guides from them, where a fresh session
+reads the guides that the database holds. The ECO's repair round now
+ends after its detailed route (``ROUTE_ANTENNA_ROUNDS=0``), and the
+antenna rounds run in a stage of their own (``7_eco_antenna``,
+``flow/scripts/antenna.tcl``). The repair round was run a fourth time,
+from the start.

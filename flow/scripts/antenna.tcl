@@ -7,11 +7,11 @@
 # with one, and left net705's two pins unconnected both times (DRT-0206).
 # The same antenna repair and detailed route on the ECO's routed database
 # in a fresh session started at 988 violations and fell steadily (Pair
-# Engine ECO, Run 1). After the incremental route of the repair round, the
-# global router's own routes no longer matched the detailed wires; a fresh
-# session reads the guides that the database holds. The ECO's repair round
-# therefore ends after its detailed route, and this stage takes the
-# antenna rounds.
+# Engine ECO, Run 1). A likely cause, not traced in OpenROAD's source:
+# after the repair round's incremental route the global router's own
+# routes no longer follow the detailed wires, where a fresh session reads
+# the guides that the database holds. The ECO's repair round therefore
+# ends after its detailed route, and this stage takes the antenna rounds.
 
 source $::env(FLOW_DIR)/scripts/open.tcl
 source $::env(FLOW_DIR)/scripts/checks.tcl
