@@ -109,8 +109,11 @@ $(STAMP_DIR)/$(1): $(2) $(LAYER_RC) FORCE | $(STAMP_DIR)
 	  --value "THREADS=$(or $(6),$(THREADS))" $(foreach setting,$(7),--value "$(setting)")
 
 # A stage that stops with PIN ACCESS RERUN has noted the cells to route
-# again (repair.tcl) and runs once more.
+# again (repair.tcl) and runs once more. The note belongs to that run
+# alone: one left from an earlier run made the top's route 11 route six
+# more nets than the same stage from an empty build folder.
 $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1) | $(LOG_DIR) $(REPORT_DIR)
+	rm -f $(BUILD_DIR)/$(1)_pin_access.txt
 	STAGE_IN=$(2) STAGE_OUT=$$@ STAGE=$(1) $(4) $(3) > $(LOG_DIR)/$(1).log 2>&1 \
 	  || { grep -q "PIN ACCESS RERUN" $(LOG_DIR)/$(1).log && mv $(LOG_DIR)/$(1).log $(LOG_DIR)/$(1).first.log \
 	       && STAGE_IN=$(2) STAGE_OUT=$$@ STAGE=$(1) $(4) $(3) > $(LOG_DIR)/$(1).log 2>&1; } \
