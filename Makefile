@@ -3,9 +3,14 @@
 # ============================================================================
 
 THREADS ?= 4
-FLOW    := $(MAKE) --no-print-directory -f flow/Makefile THREADS=$(THREADS)
+# The flow's stages run one after another, also under make -j, which only
+# runs the levels side by side.
+FLOW    := $(MAKE) --no-print-directory -j1 -f flow/Makefile THREADS=$(THREADS)
 
-.PHONY: all test ci model-check sizes bench engine top views handoff handoff-frozen handoff-eco signoff engine-early-views eco eco-engine eco-top eco-source clean
+.PHONY: all test ci model-check sizes bench engine top views handoff handoff-frozen handoff-eco signoff signoff-frozen signoff-eco engine-early-views eco eco-engine eco-top eco-source clean
+
+# These build in one folder, one target at a time
+.NOTPARALLEL: engine handoff
 
 all: top
 
@@ -152,14 +157,26 @@ handoff-eco: eco
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# Both levels from RTL to GDS, the sign-off command at each level, then the
-# project's own checks on the final databases and netlists. Every step runs,
-# and the target fails if any of them did.
+# Both levels from RTL to GDS, the sign-off command at each level with the
+# release bars, then the project's own checks on the final databases and
+# netlists: the frozen levels as soon as the top is built, those after the
+# late change once its ECO is. Within a part every step runs, and the part
+# fails if any of them did. With make -j2 the top and the engine's ECO
+# build side by side, and the frozen sign-off runs beside the ECO; -k lets
+# the second part run where the first failed.
 
 SIGNOFF_OUT := build/signoff
 
-signoff: top eco
-	bash signoff/run_all.sh $(SIGNOFF_OUT) $(THREADS)
+signoff: signoff-frozen signoff-eco
+	cat $(SIGNOFF_OUT)/frozen.summary $(SIGNOFF_OUT)/eco.summary
+
+signoff-frozen: top
+	rm -f $(SIGNOFF_OUT)/frozen.summary
+	bash signoff/run_all.sh $(SIGNOFF_OUT) $(THREADS) frozen
+
+signoff-eco: eco
+	rm -f $(SIGNOFF_OUT)/eco.summary
+	bash signoff/run_all.sh $(SIGNOFF_OUT) $(THREADS) eco
 
 clean:
 	rm -rf build/pair_engine build/associator build/bench build/ci build/signoff build/handoff

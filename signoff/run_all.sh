@@ -3,12 +3,22 @@
 # run_all.sh  sign-off runs and own checks on the final levels
 # ============================================================================
 # Each step runs to its end and the summary counts them. A step that can't
-# run counts as failed.
+# run counts as failed. The third argument picks the part: "frozen" (the
+# frozen levels' sign-off and own checks, and the four-state simulation),
+# "eco" (the same after the late change) or "all". Each part writes its
+# summary to OUT/PART.summary, which make signoff prints at the end.
+#
+#   bash signoff/run_all.sh OUT THREADS [frozen|eco|all]
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 out=${1:-build/signoff}
 threads=${2:-4}
+part=${3:-all}
+case $part in
+    frozen|eco|all) ;;
+    *) echo "run_all.sh: unknown part '$part'" >&2; exit 2 ;;
+esac
 mkdir -p "$out"
 passed=0
 failed=0
@@ -30,11 +40,11 @@ step() {
     fi
 }
 
-# Sign-off command at each level, frozen and after the ECO
-step signoff_engine     signoff run signoff/pair_engine.toml     --out "$out/pair_engine"     -j "$threads"
-step signoff_top        signoff run signoff/associator.toml      --out "$out/associator"      -j "$threads"
-step signoff_engine_eco signoff run signoff/pair_engine_eco.toml --out "$out/pair_engine_eco" -j "$threads"
-step signoff_top_eco    signoff run signoff/associator_eco.toml  --out "$out/associator_eco"  -j "$threads"
+# The sign-off command at one level with the release bars, under which an
+# open item fails
+release() {
+    signoff run "signoff/$1.toml" --release --out "$out/$1" -j "$threads"
+}
 
 # Own checks of one release of both levels
 own_checks() {
@@ -73,12 +83,20 @@ own_checks() {
     done
 }
 
-own_checks ""
-own_checks _eco
+if [ "$part" != eco ]; then
+    step signoff_engine release pair_engine
+    step signoff_top    release associator
+    own_checks ""
+    # Four-state simulation after reset
+    step xprop bash signoff/checks/xprop.sh --out "$out/xprop"
+fi
+if [ "$part" != frozen ]; then
+    step signoff_engine_eco release pair_engine_eco
+    step signoff_top_eco    release associator_eco
+    own_checks _eco
+fi
 
-# Four-state simulation after reset
-step xprop bash signoff/checks/xprop.sh --out "$out/xprop"
-
-echo "signoff:$failures"
-echo "signoff: $passed passed, $failed failed"
+summary="$part: $passed passed, $failed failed"
+[ -n "$failures" ] && summary="$summary:$failures"
+echo "$summary" | tee "$out/$part.summary"
 [ "$failed" -eq 0 ]
