@@ -151,8 +151,20 @@ two levels thus hold different slew limits. This is a weakness of the
 constraints, not a failure of either sign-off, and it is not mended in
 the frozen design.
 
-5. Not run
-==========
+5. Rebuilt from an empty build folder
+=====================================
 
-No ``make signoff`` from an empty ``build/`` was run. The top's ECO with
-the late change's engine views was not run.
+The same top was built again by ``make signoff`` from an empty build
+folder in a fresh clone, at 8 threads, against an engine whose netlist,
+DEF and views equalled route 11's. It matched this run through the
+global route, and its first repair round after the detailed route
+repaired 249 nets where this run repaired 255 (its second round 87 where
+this run repaired 89). This run's build folder held a pin-access note
+(``5_4_repair_pin_access.txt``, naming
+``u_dispatch0.page_error_count[6]``) left by run 10's repair round, which
+the repair round reads to clear room around those cells. Run 11 is
+therefore not exactly reproducible from an empty build folder. The flow
+now removes a stage's note before its first attempt, so a rebuild
+depends only on the committed files. That rebuild was lost with its
+machine before its sign-off, and the release's make signoff was run
+again (Release 1.0 record).

@@ -284,3 +284,12 @@ ends after its detailed route (``ROUTE_ANTENNA_ROUNDS=0``), and the
 antenna rounds run in a stage of their own (``7_eco_antenna``,
 ``flow/scripts/antenna.tcl``). The repair round was run a fourth time,
 from the start.
+
+The fourth run stopped with STA-0341 (an incomplete command at the end of
+the file), since the repair script had been edited while the run was
+reading it; OpenROAD reads a script as it goes. The fifth run, with every
+fix above, repeated the passes above through its thirteenth (7
+violations), and was then ended with every other run when its machine
+was stopped. Its database was lost with the build folder, before the
+antenna stage had run. The ECO was then built again from an empty build
+folder by the release's make signoff (section 8).
