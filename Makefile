@@ -7,7 +7,7 @@ THREADS ?= 4
 # runs the levels side by side.
 FLOW    := $(MAKE) --no-print-directory -j1 -f flow/Makefile THREADS=$(THREADS)
 
-.PHONY: all test ci model-check sizes bench engine top views handoff handoff-frozen handoff-eco signoff signoff-frozen signoff-eco engine-early-views eco eco-engine eco-top eco-source clean
+.PHONY: all test ci model-check sizes bench engine top views handoff handoff-frozen handoff-eco signoff signoff-engine signoff-top signoff-engine-eco signoff-top-eco engine-early-views eco eco-engine eco-top eco-source clean
 
 # These build in one folder, one target at a time
 .NOTPARALLEL: engine handoff
@@ -159,24 +159,30 @@ handoff-eco: eco
 # ----------------------------------------------------------------------------
 # Both levels from RTL to GDS, the sign-off command at each level with the
 # release bars, then the project's own checks on the final databases and
-# netlists: the frozen levels as soon as the top is built, those after the
-# late change once its ECO is. Within a part every step runs, and the part
-# fails if any of them did. With make -j2 the top and the engine's ECO
-# build side by side, and the frozen sign-off runs beside the ECO; -k lets
-# the second part run where the first failed.
+# netlists, each level as soon as it is built. Within a part every step
+# runs, and the part fails if any of them did. With make -j3 the top and
+# the engine's ECO build side by side while the engine is signed off; -k
+# lets the other parts run where one failed. SIGNOFF_THREADS sets the
+# sign-off's cores, which share the machine with the builds.
 
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT     := build/signoff
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_PART     = rm -f $(SIGNOFF_OUT)/$(1).summary && bash signoff/run_all.sh $(SIGNOFF_OUT) $(SIGNOFF_THREADS) $(1)
 
-signoff: signoff-frozen signoff-eco
-	cat $(SIGNOFF_OUT)/frozen.summary $(SIGNOFF_OUT)/eco.summary
+signoff: signoff-engine signoff-top signoff-engine-eco signoff-top-eco
+	cat $(foreach part,engine top engine_eco top_eco,$(SIGNOFF_OUT)/$(part).summary)
 
-signoff-frozen: top
-	rm -f $(SIGNOFF_OUT)/frozen.summary
-	bash signoff/run_all.sh $(SIGNOFF_OUT) $(THREADS) frozen
+signoff-engine: engine
+	$(call SIGNOFF_PART,engine)
 
-signoff-eco: eco
-	rm -f $(SIGNOFF_OUT)/eco.summary
-	bash signoff/run_all.sh $(SIGNOFF_OUT) $(THREADS) eco
+signoff-top: top
+	$(call SIGNOFF_PART,top)
+
+signoff-engine-eco: eco-engine
+	$(call SIGNOFF_PART,engine_eco)
+
+signoff-top-eco: eco-top
+	$(call SIGNOFF_PART,top_eco)
 
 clean:
 	rm -rf build/pair_engine build/associator build/bench build/ci build/signoff build/handoff

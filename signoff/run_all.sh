@@ -3,12 +3,13 @@
 # run_all.sh  sign-off runs and own checks on the final levels
 # ============================================================================
 # Each step runs to its end and the summary counts them. A step that can't
-# run counts as failed. The third argument picks the part: "frozen" (the
-# frozen levels' sign-off and own checks, and the four-state simulation),
-# "eco" (the same after the late change) or "all". Each part writes its
-# summary to OUT/PART.summary, which make signoff prints at the end.
+# run counts as failed. The third argument picks the part: "engine" or
+# "top" (the frozen level's sign-off and own checks; the top's part adds
+# the four-state simulation), "engine_eco" or "top_eco" (the same after the
+# late change), or "all". Each part writes its summary to OUT/PART.summary,
+# which make signoff prints at the end.
 #
-#   bash signoff/run_all.sh OUT THREADS [frozen|eco|all]
+#   bash signoff/run_all.sh OUT THREADS [engine|top|engine_eco|top_eco|all]
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -16,7 +17,7 @@ out=${1:-build/signoff}
 threads=${2:-4}
 part=${3:-all}
 case $part in
-    frozen|eco|all) ;;
+    engine|top|engine_eco|top_eco|all) ;;
     *) echo "run_all.sh: unknown part '$part'" >&2; exit 2 ;;
 esac
 mkdir -p "$out"
@@ -46,21 +47,31 @@ release() {
     signoff run "signoff/$1.toml" --release --out "$out/$1" -j "$threads"
 }
 
-# Own checks of one release of both levels
-own_checks() {
+# Own checks of the engine of one release
+engine_checks() {
+    local suffix=$1
+    local engine=build/pair_engine$suffix
+
+    # Utilization over the core outline
+    step utilization_engine$suffix python3 flow/check_floorplan.py "$engine/6_final.odb" pair_engine
+
+    # Scan shift through every chain on the final netlist
+    step scan_engine$suffix python3 signoff/checks/scan_shift.py --level pair_engine \
+        --netlist "$engine/6_final.v" --chains build/pair_engine/reports/scan_chains.rpt \
+        --out "$out/scan_pair_engine$suffix"
+}
+
+# Own checks of the top of one release, with the engine inside it
+top_checks() {
     local suffix=$1
     local engine=build/pair_engine$suffix
     local top=build/associator$suffix
 
-    # Utilization over the core outline, the L at the top
-    step utilization_engine$suffix python3 flow/check_floorplan.py "$engine/6_final.odb" pair_engine
-    step utilization_top$suffix    python3 flow/check_floorplan.py "$top/6_final.odb" associator
+    # Utilization over the L
+    step utilization_top$suffix python3 flow/check_floorplan.py "$top/6_final.odb" associator
 
-    # Scan shift through every chain on the final netlists
-    step scan_engine$suffix python3 signoff/checks/scan_shift.py --level pair_engine \
-        --netlist "$engine/6_final.v" --chains build/pair_engine/reports/scan_chains.rpt \
-        --out "$out/scan_pair_engine$suffix"
-    step scan_top$suffix    python3 signoff/checks/scan_shift.py --level associator \
+    # Scan shift through every chain, through the engines
+    step scan_top$suffix python3 signoff/checks/scan_shift.py --level associator \
         --netlist "$top/6_final.v" --engine-netlist "$engine/6_final.v" \
         --chains build/associator/reports/scan_chains.rpt --engine-chains build/pair_engine/reports/scan_chains.rpt \
         --out "$out/scan_associator$suffix"
@@ -83,17 +94,27 @@ own_checks() {
     done
 }
 
-if [ "$part" != eco ]; then
+wants() {
+    [ "$part" = all ] || [ "$part" = "$1" ]
+}
+
+if wants engine; then
     step signoff_engine release pair_engine
-    step signoff_top    release associator
-    own_checks ""
+    engine_checks ""
+fi
+if wants top; then
+    step signoff_top release associator
+    top_checks ""
     # Four-state simulation after reset
     step xprop bash signoff/checks/xprop.sh --out "$out/xprop"
 fi
-if [ "$part" != frozen ]; then
+if wants engine_eco; then
     step signoff_engine_eco release pair_engine_eco
-    step signoff_top_eco    release associator_eco
-    own_checks _eco
+    engine_checks _eco
+fi
+if wants top_eco; then
+    step signoff_top_eco release associator_eco
+    top_checks _eco
 fi
 
 summary="$part: $passed passed, $failed failed"
