@@ -37,3 +37,5 @@ pair_engine_route_11,pair_engine,6_final,0.628,0.000,0.047,427,0,203225,581a70f,
 associator_route_10,associator,6_final,-0.086,-0.121,0.022,0,0,4058064,af83036,2026-12-25
 associator_route_11,associator,6_final,0.054,0.000,0.021,0,0,4055331,de9c091,2026-12-25
 pair_engine_eco_1_start_12,pair_engine,7_eco detailed route,,,,2357,0,,3838eb3,2026-12-25
+release_1_engine,pair_engine,6_final,0.628,0.000,0.047,427,0,203225,1c33903,2026-12-26
+release_1_top,associator,6_final,0.054,0.000,0.021,0,0,4055324,b77bed9,2026-12-26

@@ -1,0 +1,95 @@
+..
+   ===========================================================================
+   release_1.rst  make signoff from an empty build folder
+   ===========================================================================
+
+==========================================
+Release 1.0, Run 1
+==========================================
+
+1. Run
+======
+
+Release 1.0 is built and signed off by one make signoff from an empty
+build folder: both levels from RTL to GDS, the late change's ECO on the
+frozen engine and then on the top, ``signoff run --release`` with the four
+configurations and the project's own checks (``signoff/run_all.sh``). It
+was run in a fresh clone whose ``build`` is a link to an empty folder, at
+8 threads for every stage:
+
+.. code-block:: sh
+
+   make -j2 signoff THREADS=8                         # commit 1c33903, 03:46
+   make -j3 signoff THREADS=8 SIGNOFF_THREADS=4       # commit b77bed9, 06:36
+
+The first make built the engine. It was stopped at the boundary, when
+the engine was complete and the top's and the ECO's syntheses had just
+started, and make was run again with the sign-off split into one part a
+level, so that the engine is signed off while the top and the ECO build.
+The commits between the two change only the root Makefile, the sign-off
+script and the records, none of them an input of a stage: the engine's
+stamps held, and the second make continued with the top and the ECO.
+
+The engine's part failed on its listed utilization miss (below), so make
+started no later part. The top's part was started by name once the top
+was built (``make signoff-top THREADS=8 SIGNOFF_THREADS=4``). The root
+Makefile's notes now give ``make -k -j3 signoff``.
+
+An earlier make signoff of the same design, started in another clone,
+built the engine and the top and had begun the ECO when its machine was
+stopped; its build folder was lost with the machine, and it is not
+counted here. Its top differed from the top's route 11 through a
+pin-access note that route 11's folder held (Associator Route, Run 11,
+section 5).
+
+The sign-off runs outside the project's own folder tree, where no locked
+limits lie beside it, so its ``lock`` check was not applicable in these
+runs; the configurations include the same limits files.
+
+2. Engine
+=========
+
+The engine was built from its RTL to its views in 2 hours 50 minutes. Its
+stage times are given in the table below; the detailed route with its
+three antenna rounds took most of it.
+
+================== ========= ==========================================
+Stage              Ended     Note
+================== ========= ==========================================
+1_synth            03:46:40  21,517 cells
+4_place            03:49:13
+5_1_cts            03:50:20
+5_2_grt            03:57:39
+5_3_route          06:23:42  201, 38 and 5 diodes in the antenna rounds
+5_4_repair         06:33:59
+6_final, GDS       06:35:33  setup +0.628 ns, hold +0.047 ns (flow's
+                             report), 203,225 um2 of cells
+views              06:36:38  one session a corner
+================== ========= ==========================================
+
+The engine equals route 11: the same final figures of the flow's report,
+the same diodes in each antenna round, and the sign-off's figures below
+equal those of Pair Engine Sign-off, Run 6 (wire length 969,934 um, cell
+area 198,070 um2).
+
+Its sign-off with the release bars passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pair_engine: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+
+=========================== ===============
+Figure                      Release 1
+=========================== ===============
+Setup WNS, ss               +0.614 ns
+Hold WNS                    +0.046 ns
+Die area                    322,710 um2
+Utilization (sign-off)      65.3%
+Routed wire length          969,934 um
+Power (typical workload)    5.76 mW
+Checks passed               28
+=========================== ===============
+
+Of the engine's own checks, ``scan_engine`` passed (every chain shifted
+through the final netlist) and ``utilization_engine`` failed at 65.3%
+against 61%, the miss that ``signoff/pending`` lists.
