@@ -93,3 +93,70 @@ Checks passed               28
 Of the engine's own checks, ``scan_engine`` passed (every chain shifted
 through the final netlist) and ``utilization_engine`` failed at 65.3%
 against 61%, the miss that ``signoff/pending`` lists.
+
+3. Top
+======
+
+The top was built against the engine's views in 1 hour 27 minutes, beside
+the ECO, from 06:37 to 08:04. Its stage times are given in the table
+below.
+
+================== ========= ==========================================
+Stage              Ended     Note
+================== ========= ==========================================
+1_synth            06:37:54  28,925 cells
+4_place            06:49:29
+5_1_cts            06:52:52
+5_2_grt            07:05:45  no overflow
+5_3_route          07:32:08
+5_4_repair         07:48:20  249 nets repaired and routed again
+5_4_repair_2       07:57:33  87 nets
+6_final, GDS       08:04:21  setup +0.054 ns, hold +0.021 ns (flow's
+                             report), 4,055,324 um2 of cells
+================== ========= ==========================================
+
+It repaired the same nets as the earlier rebuild from an empty folder
+(249 and 87), six fewer than route 11, whose folder held a pin-access
+note, and its cell area is 7 um2 below route 11's. Its sign-off with the
+release bars passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS associator: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+=========================== =============== ===============
+Figure                      Route 11        Release 1
+=========================== =============== ===============
+Setup WNS, func, ss         +0.174 ns       +0.177 ns
+Hold WNS                    +0.030 ns       +0.030 ns
+Clock slew, tt              141 ps          140.8 ps
+Port skew, core_clk, ss     0.410 ns        0.408 ns
+Bounding box                11,778,624 um2  11,778,624 um2
+Routed wire length                          3,436,244 um
+Power, tt (estimate)        139.3 mW        139.3 mW
+Checks passed               30              30
+=========================== =============== ===============
+
+Power and every figure through an SRAM rest on the SRAM's typical-only
+Liberty and are estimates. The sign-off took 33 minutes at 4 cores.
+
+The top's own checks all passed: the utilization over the L, the scan
+shift through every chain with the engines inside, flat timing across
+both levels (setup +0.185 ns at ss, hold +0.037 ns at ff, every clock
+pin within its slew limit), the budgets at all four engine copies (data
+groups in func mode, least margin 0.071 ns at ``load_phi[6]`` of
+``u_engine3``; scan groups in shift mode, 6.311 to 8.630 ns to spare) and
+the four-state simulation after reset.
+
+.. code-block:: text
+
+   top: 7 passed, 0 failed
+
+The budget check was run once more on the same databases with the data
+ports' budget tightened from 60% to 55% of the period
+(``--data-pct 55``). It failed, as it must:
+
+.. code-block:: text
+
+   Verdict: FAIL
+     u_engine3 load port input: load_phi[6] misses its budget by 0.554 ns
