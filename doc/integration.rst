@@ -139,8 +139,13 @@ the bench and sign-off.
 
 The ECO release passes its bench, model tests and mutant check on the
 patched sources. Its ECO stage on the routed partition (``make eco``)
-copies the changed logic into the frozen database, and is recorded in
-the run records of the project. Until the ECO release is signed off, the
+copies the changed logic into the frozen database: 396 register inputs
+change, 12 registers are added and none removed, 4,011 cells are created
+and 3,283 frozen cells are swept as dead, and 5,178 nets are touched
+(the ECO stage's own count, Release 1.0 record). The routed ECO of
+release 1 has no routing violation before its repair round. The frozen
+check's counts of sign-off (cells added, removed, resized and moved, nets
+rerouted) come from the ECO's sign-off, which has not been run. Until the ECO release is signed off, the
 views of section 2 and the sign-off figures are those of the frozen
 release. The 12 new flip-flops stay out of the scan chains.
 
