@@ -293,3 +293,28 @@ violations), and was then ended with every other run when its machine
 was stopped. Its database was lost with the build folder, before the
 antenna stage had run. The ECO was then built again from an empty build
 folder by the release's make signoff (section 8).
+
+
+8. The ECO in release 1
+=======================
+
+The release's make signoff (Release 1.0 record) built the ECO from an
+empty build folder on the released engine, at 8 threads, beside the top.
+The ECO stage found the same change (396 changed endpoints, 12 registers
+added, 4,011 cells created, 3,283 swept, 5,178 nets touched), and its
+global route and detailed route repeated start 12's four-thread figures:
+2,357 overflowing edges at 83.0% of the tracks, a first pass of 19,754
+violations, and a routed database with no violation and 63 nets over
+the antenna rule, after 1 hour 45 minutes (06:37 to 08:22).
+
+The repair round read the ECO's extraction, where setup stood at
+-1.031 ns (TNS -9.048 ns) and hold at +0.040 ns, as in section 6. It
+resized 72 cells and buffered 50 nets for 79 slew and 9 capacitance
+violations, and found no hold violation. With the overflow left to the
+routed wires, its detailed route of the 250 changed nets went 3,527,
+1,058, 906, 524, 380, 334, 256, 171, 168, 168, 56, 9, 7, 7 and 0
+violations in 15 passes. It renumbered the 14 diodes that the sweep had
+freed and left 64 nets to the antenna stage. On the global route's
+estimate after the round, setup stood at +1.349 ns and hold at
+-0.044 ns; the extraction of the final database decides both, and was
+not reached when this record was written.
