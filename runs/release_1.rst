@@ -160,3 +160,36 @@ ports' budget tightened from 60% to 55% of the period
 
    Verdict: FAIL
      u_engine3 load port input: load_phi[6] misses its budget by 0.554 ns
+
+4. The late change
+==================
+
+The ECO was built beside the top from 06:37 (Pair Engine ECO, Run 1,
+section 8). Its ECO stage routed clean at 08:22 with the figures of the
+four-thread start 12, and its repair round routed its 250 changed nets
+clean at about 09:03. The antenna stage then placed 156 diodes on 121
+violations, and its detailed route went 2,906, 1,170, 959, 609, 574 and
+549 violations in its first six passes, about 2 minutes each. The run was
+stopped there at the end of the session, so the ECO's fill, final stage
+and views, its sign-off, the top's ECO and its sign-off were not run.
+
+5. Hand-off
+===========
+
+``make handoff-frozen THREADS=8`` ran beside the ECO after the top's
+sign-off and gathered both released levels in ``build/handoff``: GDS,
+abstract LEF, netlist, Liberty and SPEF at ss, tt and ff, and the SDC of
+the func and shift modes. Only the top's views were new; the engine's
+stood from the build. The ECO's hand-off was not run.
+
+6. Release 1.0
+==============
+
+The frozen levels meet the release's bars: both are SIGNOFF PASS with
+``--release`` from one make signoff of an empty build folder, and every
+project check passes but the engine's listed utilization miss (65.3%
+against 61%). Release 1.0 as the requirements define it stays open,
+because it takes the ECO's two sign-offs, which this run did not reach.
+The ECO's build needs about two more hours on this machine (antenna
+stage, final stage, views, the top's ECO), and its sign-offs and own
+checks about one more.
