@@ -318,3 +318,13 @@ freed and left 64 nets to the antenna stage. On the global route's
 estimate after the round, setup stood at +1.349 ns and hold at
 -0.044 ns; the extraction of the final database decides both, and was
 not reached when this record was written.
+
+The antenna stage then ran in a session of its own on the repair round's
+database. It renumbered no diode (the repair round had closed the gaps),
+found 121 violations and placed 156 diodes, and its detailed route went
+2,906, 1,170, 959, 609, 574, 549, 499, 475 and 470 violations in nine
+passes of about 2 minutes at 8 threads, falling more slowly after the
+fifth. The run was stopped there at the end of the session, before the
+stage's result was written. The fill, final stage, extraction and views
+of the ECO, its sign-off, and the top's ECO were not run. Whether the
+antenna stage's route ends clean, and how many passes it takes, is open.

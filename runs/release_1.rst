@@ -168,9 +168,10 @@ The ECO was built beside the top from 06:37 (Pair Engine ECO, Run 1,
 section 8). Its ECO stage routed clean at 08:22 with the figures of the
 four-thread start 12, and its repair round routed its 250 changed nets
 clean at about 09:03. The antenna stage then placed 156 diodes on 121
-violations, and its detailed route went 2,906, 1,170, 959, 609, 574 and
-549 violations in its first six passes, about 2 minutes each. The run was
-stopped there at the end of the session, so the ECO's fill, final stage
+violations, and its detailed route went 2,906, 1,170, 959, 609, 574,
+549, 499, 475 and 470 violations in its first nine passes, about 2
+minutes each. The run was stopped there at 09:29, at the end of the
+session, so the ECO's fill, final stage
 and views, its sign-off, the top's ECO and its sign-off were not run.
 
 5. Hand-off
