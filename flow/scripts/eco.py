@@ -355,14 +355,30 @@ class Patch:
         if reused is not None:
             self.touched.add(reused.getName())
             return reused
+        # A cell whose output computes the same function as one of its
+        # inputs (a buffer, above all) passes that input on: its output is
+        # the input's net, and the repair round buffers the loads. Built as a
+        # cell, it would take its own output as its input, since nets are
+        # found by their function: the first ECO of release 1 so left 15
+        # buffers driving themselves, found at the final stage as
+        # combinational loops (Pair Engine ECO, Run 2).
+        sources = self.new.inputs_of(cell_name)
+        for input_pin, source in sources:
+            if not isinstance(source, str) and signature(self.new, source, self.table) == identity:
+                net = self.net(source)
+                self.nets[identity] = net
+                return net
+        inputs = [(input_pin, self.net(source)) for input_pin, source in sources]
+        if identity in self.nets:
+            return self.nets[identity]
         cell = self.new.cells[cell_name]
         inst = odb.dbInst_create(self.block, self.new.master(cell), self.fresh("cell"))
         self.created.append(inst.getName())
         net = odb.dbNet_create(self.block, self.fresh("net"))
         inst.findITerm(pin).connect(net)
         self.nets[identity] = net
-        for input_pin, source in self.new.inputs_of(cell_name):
-            inst.findITerm(input_pin).connect(self.net(source))
+        for input_pin, source_net in inputs:
+            inst.findITerm(input_pin).connect(source_net)
         return net
 
     def reconnect(self, iterm, bit):
@@ -392,6 +408,21 @@ def remove_register(block, inst, touched):
         if iterm.getNet() is not None:
             touched.add(iterm.getNet().getName())
     odb.dbInst_destroy(inst)
+
+
+def self_loops(names, block):
+    # New cells that take one of their own outputs as an input
+    looped = []
+    for name in names:
+        inst = block.findInst(name)
+        if inst is None:
+            continue
+        outputs = {iterm.getNet().getName() for iterm in inst.getITerms()
+                   if iterm.isOutputSignal() and iterm.getNet() is not None}
+        if any(iterm.isInputSignal() and iterm.getNet() is not None and iterm.getNet().getName() in outputs
+               for iterm in inst.getITerms()):
+            looped.append(name)
+    return looped
 
 
 def physical(master):
@@ -493,6 +524,9 @@ if __name__ == "__main__":
         else:
             patch.reconnect(inst.findITerm(pin), bit)
     swept = sweep(block, patch.touched)
+    looped = self_loops(patch.created, block)
+    if looped:
+        sys.exit("eco.py: new cells drive their own inputs: " + " ".join(looped[:10]))
     new_cells = [block.findInst(name) for name in patch.created if block.findInst(name) is not None]
     log(f"eco: {len(new_cells)} cells created, {swept} dead cells swept, "
         f"{len(removed)} registers removed, {len(patch.touched)} nets touched")

@@ -6,6 +6,12 @@
 set reports $::env(REPORT_DIR)
 set_propagated_clock [all_clocks]
 
+# The patched netlist is checked as the final stage checks it, before any
+# placement or routing: a loop or an unclocked register that the patch made
+# stops the stage here and not three stages later.
+check_constraints
+check_done
+
 # Placement of the new cells
 # The frozen cells are locked and the new cells are placed by their nets.
 # Incremental placement ignores -density and spreads its cells at the
