@@ -59,6 +59,9 @@ DESIGN_HOOKS  := $(wildcard $(DESIGN_DIR)/floorplan.py $(DESIGN_DIR)/floorplan.t
 MACRO_VIEWS   := $(sort $(MACRO_LEFS) $(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) $(MACRO_TT_LIBS))
 LAYER_RC      := $(BUILD_DIR)/layer_rc.tcl
 COMMON_TCL    := $(FLOW_DIR)/scripts/open.tcl $(FLOW_DIR)/scripts/checks.tcl
+# Run-time copies of macro views in the build folder: every stage needs
+# them, and an ECO's build folder starts without them
+BUILD_MACROS  := $(filter $(BUILD_DIR)/%,$(MACRO_VIEWS))
 TIMING_INPUTS := $(LAYER_RC) $(SDC_FILE) /opt/signoff/sdc.tcl
 
 export DESIGN DESIGN_TOP DESIGN_DIR BUILD_DIR REPORT_DIR VIEW_DIR FLOW_DIR THREADS
@@ -104,7 +107,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/1_synth | $(LOG_DIR) $(REPORT_DIR)
 # stage_rule NAME, INPUT, SCRIPT, RUNNER, EXTRA INPUTS, THREADS, SETTINGS
 # One session reads INPUT and writes build/DESIGN/NAME.odb.
 define stage_rule
-$(STAMP_DIR)/$(1): $(2) $(LAYER_RC) FORCE | $(STAMP_DIR)
+$(STAMP_DIR)/$(1): $(2) $(LAYER_RC) $(BUILD_MACROS) FORCE | $(STAMP_DIR)
 	$(STAMP) $$@ $(2) $(DESIGN_CONFIG) $(COMMON_TCL) $(3) $(5) $(MACRO_VIEWS) \
 	  --value "THREADS=$(or $(6),$(THREADS))" $(foreach setting,$(7),--value "$(setting)")
 
@@ -162,7 +165,7 @@ $(BUILD_DIR)/frozen_synth.json: $(ECO_BASE)/1_synth.v | $(BUILD_DIR)
 	$(YOSYS) -q -p "read_verilog $<; write_json $@"
 
 ifeq ($(ECO_STAGE),netlist)
-$(STAMP_DIR)/7_eco: $(ECO_FROZEN) $(BUILD_DIR)/1_synth.v $(LAYER_RC) FORCE | $(STAMP_DIR)
+$(STAMP_DIR)/7_eco: $(ECO_FROZEN) $(BUILD_DIR)/1_synth.v $(LAYER_RC) $(BUILD_MACROS) FORCE | $(STAMP_DIR)
 	$(STAMP) $@ $(ECO_FROZEN) $(ECO_BASE)/1_synth.v $(BUILD_DIR)/1_synth.v $(DESIGN_CONFIG) $(COMMON_TCL) \
 	  $(FLOW_DIR)/scripts/eco.py $(FLOW_DIR)/scripts/eco_route.tcl $(TIMING_INPUTS) $(MACRO_VIEWS) \
 	  --value "THREADS=$(ROUTE_THREADS)" --value "ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)" \
