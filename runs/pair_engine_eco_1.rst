@@ -323,8 +323,52 @@ The antenna stage then ran in a session of its own on the repair round's
 database. It renumbered no diode (the repair round had closed the gaps),
 found 121 violations and placed 156 diodes, and its detailed route went
 2,906, 1,170, 959, 609, 574, 549, 499, 475 and 470 violations in nine
-passes of about 2 minutes at 8 threads, falling more slowly after the
+passes of 1 to 8 minutes at 8 threads, falling more slowly after the
 fifth. The run was stopped there at the end of the session, before the
 stage's result was written. The fill, final stage, extraction and views
 of the ECO, its sign-off, and the top's ECO were not run. Whether the
 antenna stage's route ends clean, and how many passes it takes, is open.
+
+9. The release's ECO, continued
+===============================
+
+In the next session the release's build folder was still in place, and
+make continued the ECO from the repair round's database (make -k -j2
+signoff-engine-eco signoff-top-eco at commit be4c824, 8 threads).
+
+The antenna stage repeated the nine passes of section 8 exactly (2,906
+to 470) and went on: 455, 234, 86, 21 and 0 violations, 14 passes in its
+first round. Its second round found 10 antenna violations on 4 nets,
+placed 12 diodes, and routed them clean in 7 passes (1,199, 358, 266, 53,
+35, 35, 0). The stage ended with no route violation and no antenna
+violation, 28,114 cells at 66% of the core, and on the placement
+estimate setup +1.234 ns and hold +0.021 ns, in 61 minutes.
+
+The final stage then stopped on its constraint check: 15 combinational
+loops, each a single buffer made by the ECO stage (eco_cell_341,
+eco_cell_499, ... eco_cell_7163: clkbuf_1 to clkbuf_8, buf_2 to buf_6)
+whose input was its own output net, and that net driving 10 to 20 loads
+of the patched cones. The same 15 loops stood in the ECO stage's
+database, so the ECO stage made them. Cause: ``eco.py`` finds the nets of
+the patched netlist by the function that drives them (its simulation
+word), and it recorded a new cell's output net under that function
+before it connected the cell's inputs. A buffer's input computes the same
+function as its output, so the buffer's input was given the buffer's own
+output net. The 15 were the synthesis's fan-out buffers inside the
+patched cones; the logic ahead of them was never built.
+
+Fix (commit ed71a93): a cell whose output computes the function of one
+of its inputs is not built; that input's net stands for it, and the
+repair round buffers the loads. A new cell's output net is recorded only
+after its inputs are connected. Two checks now stop such a patch at the
+ECO stage, before placement: ``eco.py`` exits on a new cell that drives
+one of its own inputs, and ``eco_route.tcl`` runs the final stage's
+constraint check (``check_setup``). On the release's databases, with
+the stage's routing left out, the old patch stopped at each check (15
+cells named by ``eco.py``; 15 combinational loops by ``check_setup``),
+and the fixed patch passed both, with 4,009 cells created (the 15 buffers
+fewer, and the cones ahead of them built) and the same 3,283 cells swept
+and 5,178 nets touched.
+
+The ECO stage, repair round and antenna stage were therefore run again
+from the ECO stage, with the fixed patch (commit ed71a93, 8 threads).
