@@ -194,7 +194,14 @@ $(eval $(call stage_rule,7_eco_repair,$(BUILD_DIR)/7_eco.odb,$(FLOW_DIR)/scripts
 $(STAMP_DIR)/7_eco_repair: $(ECO_SPEFS)
 $(eval $(call stage_rule,7_eco_antenna,$(BUILD_DIR)/7_eco_repair.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 else
-$(eval $(call stage_rule,7_eco,$(ECO_BASE)/6_final.odb,$(FLOW_DIR)/scripts/repair.tcl,REPAIR_FAILING_ONLY=1 REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(ECO_FROZEN),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) REPAIR_ALLOW_CONGESTION=1 REPAIR_FAILING_ONLY=1))
+# The round starts from the frozen final database without its fillers, in
+# a stage of its own (unfill.tcl); the frozen extraction stands for it.
+UNFILL_SPEFS := $(BUILD_DIR)/7_eco_unfill.ss.spef $(BUILD_DIR)/7_eco_unfill.tt.spef $(BUILD_DIR)/7_eco_unfill.ff.spef
+$(eval $(call stage_rule,7_eco_unfill,$(ECO_BASE)/6_final.odb,$(FLOW_DIR)/scripts/unfill.tcl,$(OPENROAD_RUN),))
+$(BUILD_DIR)/7_eco_unfill.%.spef: $(ECO_BASE)/6_final.%.spef | $(BUILD_DIR)
+	ln -sfn $(CURDIR)/$< $@
+$(STAMP_DIR)/7_eco: $(UNFILL_SPEFS)
+$(eval $(call stage_rule,7_eco,$(BUILD_DIR)/7_eco_unfill.odb,$(FLOW_DIR)/scripts/repair.tcl,REPAIR_FAILING_ONLY=1 REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(UNFILL_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) REPAIR_ALLOW_CONGESTION=1 REPAIR_FAILING_ONLY=1))
 endif
 endif
 $(eval $(call stage_rule,5_5_fill,$(FILL_INPUT),$(FLOW_DIR)/scripts/fill.tcl,$(OPENROAD_RUN),))
