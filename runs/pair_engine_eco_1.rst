@@ -372,3 +372,18 @@ and 5,178 nets touched.
 
 The ECO stage, repair round and antenna stage were therefore run again
 from the ECO stage, with the fixed patch (commit ed71a93, 8 threads).
+
+While that ran, the top's ECO was tried in a copy of the checkout on the
+release's frozen databases, with the frozen engine views in place of the
+ECO's (no engine change, 6 threads). Its stage stopped twice, each at a
+cause fixed in the flow: the top's ECO build folder had no run-time copy
+of the SRAM views, on which no stage depended (commit 9628d83), and
+repair_design stopped with EST-0104, since the round removed the frozen
+final database's fillers after it had read their extraction (commit
+017cc2c: the fillers now come out in a stage of their own, 562,536
+fillers, 108,926 cells kept). The round then repaired nothing (0 nets
+touched; setup +0.312 ns and hold +0.037 ns on the frozen extraction),
+routed with no violation, and was filled and finished; sign-off's frozen
+check alone (``--only frozen``, a trial configuration with the frozen
+views, not committed) passed its 5 items on it. This trial shows the
+top's ECO path runs; it does not judge the ECO's engine views.
