@@ -140,10 +140,12 @@ the bench and sign-off.
 The ECO release passes its bench, model tests and mutant check on the
 patched sources. Its ECO stage on the routed partition (``make eco``)
 copies the changed logic into the frozen database: 396 register inputs
-change, 12 registers are added and none removed, 4,011 cells are created
+change, 12 registers are added and none removed, 4,009 cells are created
 and 3,283 frozen cells are swept as dead, and 5,178 nets are touched
-(the ECO stage's own count, Release 1.0 record). The routed ECO of
-release 1 has no routing violation before its repair round. The frozen
+(the ECO stage's own count at commit ed71a93, Pair Engine ECO record,
+section 9). The first ECO of release 1 created 4,011 cells, of which 15
+buffers drove their own inputs; the final stage's loop check found them,
+and the ECO was built again with the fix. The frozen
 check's counts of sign-off (cells added, removed, resized and moved, nets
 rerouted) come from the ECO's sign-off, which has not been run. Until the ECO release is signed off, the
 views of section 2 and the sign-off figures are those of the frozen
