@@ -387,3 +387,32 @@ routed with no violation, and was filled and finished; sign-off's frozen
 check alone (``--only frozen``, a trial configuration with the frozen
 views, not committed) passed its 5 items on it. This trial shows the
 top's ECO path runs; it does not judge the ECO's engine views.
+
+The ECO stage again (commit ed71a93, 8 threads, 11:22 to 13:52): the
+same 396 changed endpoints and 12 added registers, 4,009 cells created,
+3,283 swept and 5,178 nets touched. Before routing, on the frozen
+extraction with estimates for the new nets, setup stood at +0.613 ns and
+hold at +0.037 ns. The global route kept 2,544 overflowing edges at
+83.2% of the tracks (2,357 in section 8), and the detailed route went
+20,067, 10,986, 10,018, 4,916, 2,782, 1,990, 1,556, 1,237, 1,081, 786,
+346, 220, 149, 120, 100, 85, 85, 85, 39, 29, 29 and 0 violations in 22
+passes, the later ones up to 15 minutes each, with 71 nets over the
+antenna rule. On the global route's estimate setup stood at +1.056 ns
+and hold at +0.031 ns, with 27,942 cells at 66% of the core.
+
+The repair round (to 14:30) read the ECO's extraction, where setup stood
+at -2.275 ns (TNS -150.714 ns; -1.031 ns in section 8) and hold at
++0.045 ns. The worst paths, from the loader's evaluation words to the
+matrix's quality rows, ended in nor2_1 cells of the patched cones that
+drove about 0.05 pF with 1.4 to 1.6 ns of slew at ss. The round found 90
+slew and 8 capacitance violations, resized 80 cells, inserted 2 buffers,
+touched 268 nets and found no hold violation; it renumbered the 14 freed
+diodes. Its detailed route went 4,536, 1,414, 1,215, 758, 594, 438, 402,
+356, 290, 162, 33, 22, 22 and 0 violations in 14 passes, with 72 nets
+left over the antenna rule. On the global route's estimate after the
+round setup stood at +1.349 ns and hold at -0.044 ns, the same figures
+as in section 8; the extraction of the final database decides both.
+
+The antenna stage found 122 violations (72 nets, 79 pins) and placed 150
+diodes; its detailed route started at 4,149 violations (2,906 in
+section 8).

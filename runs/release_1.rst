@@ -169,10 +169,39 @@ section 8). Its ECO stage routed clean at 08:22 with the figures of the
 four-thread start 12, and its repair round routed its 250 changed nets
 clean at about 09:03. The antenna stage then placed 156 diodes on 121
 violations, and its detailed route went 2,906, 1,170, 959, 609, 574,
-549, 499, 475 and 470 violations in its first nine passes, about 2
+549, 499, 475 and 470 violations in its first nine passes, of 1 to 8
 minutes each. The run was stopped there at 09:29, at the end of the
 session, so the ECO's fill, final stage
 and views, its sign-off, the top's ECO and its sign-off were not run.
+
+In the next session the build folder stood, and make continued the ECO
+(``make -k -j2 signoff-engine-eco signoff-top-eco THREADS=8
+SIGNOFF_THREADS=4``, commit be4c824). The antenna stage routed clean in
+two rounds, and the final stage then stopped on 15 combinational loops:
+buffers made by the ECO stage that drove their own inputs (Pair Engine
+ECO, Run 1, section 9). ``eco.py`` was fixed (commit ed71a93), and make
+was run again with the same command at that commit; it rebuilt the ECO
+from its ECO stage, the frozen levels' stamps holding. Two faults of the
+top's ECO path, found meanwhile in a trial with the frozen engine views,
+were fixed in the flow (commits 9628d83 and 017cc2c) and taken into the
+clone while the engine's ECO ran, ahead of the top's ECO; neither
+changes an input of a stage already built.
+
+============================ ============ ================================
+Stage of the ECO, again      Ended        Result
+============================ ============ ================================
+ECO stage                    13:52        4,009 cells created, 3,283
+                                          swept; 22 passes to 0
+                                          violations; 71 antenna nets
+Repair round                 14:30        268 nets; 14 passes to 0
+                                          violations; 72 antenna nets
+Antenna stage                not ended    150 diodes on 122 violations;
+                                          stopped at the end of the
+                                          session
+============================ ============ ================================
+
+The ECO's fill, final stage and views, its sign-off, the top's ECO and
+its sign-off were again not reached.
 
 5. Hand-off
 ===========
@@ -191,6 +220,7 @@ The frozen levels meet the release's bars: both are SIGNOFF PASS with
 project check passes but the engine's listed utilization miss (65.3%
 against 61%). Release 1.0 as the requirements define it stays open,
 because it takes the ECO's two sign-offs, which this run did not reach.
-The ECO's build needs about two more hours on this machine (antenna
-stage, final stage, views, the top's ECO), and its sign-offs and own
-checks about one more.
+From the repair round's database, the ECO needs about an hour and a half
+more on this machine (antenna stage about an hour, final stage and views,
+the top's ECO about 20 minutes as in its trial), and its sign-offs and
+own checks about one more.
