@@ -416,3 +416,9 @@ as in section 8; the extraction of the final database decides both.
 The antenna stage found 122 violations (72 nets, 79 pins) and placed 150
 diodes; its detailed route started at 4,149 violations (2,906 in
 section 8).
+It went 4,149, 2,125, 1,888, 1,365, 1,062, 959, 822, 798, 759 and 623
+violations in ten passes (470 after nine in section 8), the tenth taking
+23 minutes, and was stopped at 15:35 at the end of the session, before
+the stage's result was written. The fill, final stage, extraction and
+views of the ECO, its sign-off, and the top's ECO with the ECO's views
+were not run.

@@ -195,9 +195,10 @@ ECO stage                    13:52        4,009 cells created, 3,283
                                           violations; 71 antenna nets
 Repair round                 14:30        268 nets; 14 passes to 0
                                           violations; 72 antenna nets
-Antenna stage                not ended    150 diodes on 122 violations;
-                                          stopped at the end of the
-                                          session
+Antenna stage                stopped      150 diodes on 122 violations;
+                             15:35        623 violations after ten
+                                          passes, stopped at the end of
+                                          the session
 ============================ ============ ================================
 
 The ECO's fill, final stage and views, its sign-off, the top's ECO and
