@@ -124,6 +124,18 @@ $(BUILD_DIR)/$(1).odb: $(STAMP_DIR)/$(1) | $(LOG_DIR) $(REPORT_DIR)
 	$(CHECK_LOG) $(LOG_DIR)/$(1).log
 endef
 
+# Extraction of a stage's database at one corner. keep_spef.py keeps the old
+# SPEF where the new one differs only in its date, so that a fresh checkout
+# beside a kept build folder rebuilds no stage stamped with it.
+define extract_rule
+$$(BUILD_DIR)/$(1).%.spef: $$(BUILD_DIR)/$(1).odb $$(FLOW_DIR)/scripts/extract.tcl | $$(LOG_DIR)
+	STAGE_IN=$$< EXTRACT_RULES=$$(EXTRACT_RULES_$$*) EXTRACT_OUT=$$@.new \
+	  $$(OPENROAD_RUN) $$(FLOW_DIR)/scripts/extract.tcl > $$(LOG_DIR)/$(1)_extract_$$*.log 2>&1 \
+	  || { tail -n 30 $$(LOG_DIR)/$(1)_extract_$$*.log; exit 1; }
+	$$(CHECK_LOG) $$(LOG_DIR)/$(1)_extract_$$*.log
+	$$(PYTHON) $$(FLOW_DIR)/tools/keep_spef.py $$@.new $$@
+endef
+
 # The repair stage reads the extraction of the routed layout
 ROUTE_SPEFS := $(BUILD_DIR)/5_3_route.ss.spef $(BUILD_DIR)/5_3_route.tt.spef $(BUILD_DIR)/5_3_route.ff.spef
 
@@ -182,11 +194,7 @@ $(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco $(BUILD_DIR)/1_synth.json $(BUILD_DIR
 # route stage's result does
 ECO_SPEFS := $(BUILD_DIR)/7_eco.ss.spef $(BUILD_DIR)/7_eco.tt.spef $(BUILD_DIR)/7_eco.ff.spef
 
-$(BUILD_DIR)/7_eco.%.spef: $(BUILD_DIR)/7_eco.odb $(FLOW_DIR)/scripts/extract.tcl | $(LOG_DIR)
-	STAGE_IN=$< EXTRACT_RULES=$(EXTRACT_RULES_$*) EXTRACT_OUT=$@ \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(LOG_DIR)/7_eco_extract_$*.log 2>&1 \
-	  || { tail -n 30 $(LOG_DIR)/7_eco_extract_$*.log; exit 1; }
-	$(CHECK_LOG) $(LOG_DIR)/7_eco_extract_$*.log
+$(eval $(call extract_rule,7_eco))
 
 # Its global route's overflow is left to the routed wires (repair.tcl), and
 # its antenna rounds run in a stage of their own (antenna.tcl).
@@ -202,11 +210,7 @@ $(eval $(call stage_rule,7_eco_antenna,$(BUILD_DIR)/7_eco_repair.odb,$(FLOW_DIR)
 # detoured wires of 0.18 to 0.19 pF with 2.3 to 2.7 ns of slew at ss. The
 # second round's changed nets get a stage of antenna rounds of their own.
 ANTENNA_SPEFS := $(BUILD_DIR)/7_eco_antenna.ss.spef $(BUILD_DIR)/7_eco_antenna.tt.spef $(BUILD_DIR)/7_eco_antenna.ff.spef
-$(BUILD_DIR)/7_eco_antenna.%.spef: $(BUILD_DIR)/7_eco_antenna.odb $(FLOW_DIR)/scripts/extract.tcl | $(LOG_DIR)
-	STAGE_IN=$< EXTRACT_RULES=$(EXTRACT_RULES_$*) EXTRACT_OUT=$@ \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(LOG_DIR)/7_eco_antenna_extract_$*.log 2>&1 \
-	  || { tail -n 30 $(LOG_DIR)/7_eco_antenna_extract_$*.log; exit 1; }
-	$(CHECK_LOG) $(LOG_DIR)/7_eco_antenna_extract_$*.log
+$(eval $(call extract_rule,7_eco_antenna))
 $(eval $(call stage_rule,7_eco_repair_2,$(BUILD_DIR)/7_eco_antenna.odb,$(FLOW_DIR)/scripts/repair.tcl,ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(ANTENNA_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1))
 $(STAMP_DIR)/7_eco_repair_2: $(ANTENNA_SPEFS)
 $(eval $(call stage_rule,7_eco_antenna_2,$(BUILD_DIR)/7_eco_repair_2.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
@@ -228,17 +232,9 @@ $(eval $(call stage_rule,6_final,$(BUILD_DIR)/5_5_fill.odb,$(FLOW_DIR)/scripts/f
 $(STAMP_DIR)/5_4_repair: $(ROUTE_SPEFS)
 $(STAMP_DIR)/5_4_repair_2: $(REPAIR_SPEFS)
 
-$(BUILD_DIR)/5_4_repair.%.spef: $(BUILD_DIR)/5_4_repair.odb $(FLOW_DIR)/scripts/extract.tcl | $(LOG_DIR)
-	STAGE_IN=$< EXTRACT_RULES=$(EXTRACT_RULES_$*) EXTRACT_OUT=$@ \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(LOG_DIR)/5_4_repair_extract_$*.log 2>&1 \
-	  || { tail -n 30 $(LOG_DIR)/5_4_repair_extract_$*.log; exit 1; }
-	$(CHECK_LOG) $(LOG_DIR)/5_4_repair_extract_$*.log
+$(eval $(call extract_rule,5_4_repair))
 
-$(BUILD_DIR)/5_3_route.%.spef: $(BUILD_DIR)/5_3_route.odb $(FLOW_DIR)/scripts/extract.tcl | $(LOG_DIR)
-	STAGE_IN=$< EXTRACT_RULES=$(EXTRACT_RULES_$*) EXTRACT_OUT=$@ \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(LOG_DIR)/5_3_route_extract_$*.log 2>&1 \
-	  || { tail -n 30 $(LOG_DIR)/5_3_route_extract_$*.log; exit 1; }
-	$(CHECK_LOG) $(LOG_DIR)/5_3_route_extract_$*.log
+$(eval $(call extract_rule,5_3_route))
 
 synth:     $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -260,11 +256,7 @@ EXTRACT_RULES_ss := $(RCX_MAX)
 EXTRACT_RULES_tt := $(RCX_NOM)
 EXTRACT_RULES_ff := $(RCX_MIN)
 
-$(BUILD_DIR)/6_final.%.spef: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/scripts/extract.tcl | $(LOG_DIR)
-	STAGE_IN=$< EXTRACT_RULES=$(EXTRACT_RULES_$*) EXTRACT_OUT=$@ \
-	  $(OPENROAD_RUN) $(FLOW_DIR)/scripts/extract.tcl > $(LOG_DIR)/6_final_extract_$*.log 2>&1 \
-	  || { tail -n 30 $(LOG_DIR)/6_final_extract_$*.log; exit 1; }
-	$(CHECK_LOG) $(LOG_DIR)/6_final_extract_$*.log
+$(eval $(call extract_rule,6_final))
 
 $(REPORT_DIR)/6_final_setup.rpt: $(FINAL_SPEFS) $(FLOW_DIR)/scripts/final_report.tcl | $(LOG_DIR)
 	STAGE_IN=$(BUILD_DIR)/6_final.odb $(OPENROAD_RUN) $(FLOW_DIR)/scripts/final_report.tcl \
