@@ -167,7 +167,7 @@ FILL_INPUT   := $(BUILD_DIR)/$(if $(filter 2,$(ROUTE_REPAIR)),5_4_repair_2,$(if 
 ECO_BASE  ?=
 ECO_STAGE ?= netlist
 ifneq ($(ECO_BASE),)
-FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_antenna_2,7_eco).odb
+FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_antenna,7_eco).odb
 ECO_FROZEN := $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.ss.spef $(ECO_BASE)/6_final.tt.spef $(ECO_BASE)/6_final.ff.spef
 
 $(BUILD_DIR)/%_synth.json: $(BUILD_DIR)/%_synth.v
@@ -190,7 +190,7 @@ $(BUILD_DIR)/7_eco.odb: $(STAMP_DIR)/7_eco $(BUILD_DIR)/1_synth.json $(BUILD_DIR
 	  > $(LOG_DIR)/7_eco.log 2>&1 || { tail -n 30 $(LOG_DIR)/7_eco.log; exit 1; }
 	$(CHECK_LOG) $(LOG_DIR)/7_eco.log
 
-# The routed patch takes one repair round on its own extraction, as the
+# The routed patch takes a repair round on its own extraction, as the
 # route stage's result does
 ECO_SPEFS := $(BUILD_DIR)/7_eco.ss.spef $(BUILD_DIR)/7_eco.tt.spef $(BUILD_DIR)/7_eco.ff.spef
 
@@ -200,20 +200,19 @@ $(eval $(call extract_rule,7_eco))
 # its antenna rounds run in a stage of their own (antenna.tcl).
 $(eval $(call stage_rule,7_eco_repair,$(BUILD_DIR)/7_eco.odb,$(FLOW_DIR)/scripts/repair.tcl,ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(ECO_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1))
 $(STAMP_DIR)/7_eco_repair: $(ECO_SPEFS)
-$(eval $(call stage_rule,7_eco_antenna,$(BUILD_DIR)/7_eco_repair.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 
-# A second round reads the extraction of the first round's routed and
-# antenna-repaired layout, since the first round judged the nets that it
-# changed on the placement estimate. On the engine's ECO the first round
-# ended at +1.349 ns on that estimate and at -0.803 ns on the extraction of
-# its own routed wires: frozen gates of the matrix's quality rows now drove
+# A second round reads the extraction of the first round's routed
+# database, since the first round judged the nets that it changed on the
+# placement estimate. On the engine's ECO the first round ended at
+# +1.349 ns on that estimate and at -0.803 ns on the extraction of its own
+# routed wires: frozen gates of the matrix's quality rows now drove
 # detoured wires of 0.18 to 0.19 pF with 2.3 to 2.7 ns of slew at ss. The
-# second round's changed nets get a stage of antenna rounds of their own.
-ANTENNA_SPEFS := $(BUILD_DIR)/7_eco_antenna.ss.spef $(BUILD_DIR)/7_eco_antenna.tt.spef $(BUILD_DIR)/7_eco_antenna.ff.spef
-$(eval $(call extract_rule,7_eco_antenna))
-$(eval $(call stage_rule,7_eco_repair_2,$(BUILD_DIR)/7_eco_antenna.odb,$(FLOW_DIR)/scripts/repair.tcl,ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(ANTENNA_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1))
-$(STAMP_DIR)/7_eco_repair_2: $(ANTENNA_SPEFS)
-$(eval $(call stage_rule,7_eco_antenna_2,$(BUILD_DIR)/7_eco_repair_2.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+# antenna rounds follow both repair rounds.
+ECO_REPAIR_SPEFS := $(BUILD_DIR)/7_eco_repair.ss.spef $(BUILD_DIR)/7_eco_repair.tt.spef $(BUILD_DIR)/7_eco_repair.ff.spef
+$(eval $(call extract_rule,7_eco_repair))
+$(eval $(call stage_rule,7_eco_repair_2,$(BUILD_DIR)/7_eco_repair.odb,$(FLOW_DIR)/scripts/repair.tcl,ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(ECO_REPAIR_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1))
+$(STAMP_DIR)/7_eco_repair_2: $(ECO_REPAIR_SPEFS)
+$(eval $(call stage_rule,7_eco_antenna,$(BUILD_DIR)/7_eco_repair_2.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 else
 # The round starts from the frozen final database without its fillers, in
 # a stage of its own (unfill.tcl); the frozen extraction stands for it.

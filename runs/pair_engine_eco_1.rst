@@ -422,3 +422,54 @@ violations in ten passes (470 after nine in section 8), the tenth taking
 the stage's result was written. The fill, final stage, extraction and
 views of the ECO, its sign-off, and the top's ECO with the ECO's views
 were not run.
+
+
+10. A second repair round
+=========================
+
+In the next session the release's build folder stood again, and make
+continued the ECO from the repair round's database (same command, commit
+d03a415, 8 threads, from 15:57). The antenna stage repeated its ten
+passes of section 9 exactly (4,149 to 623 violations).
+
+While it routed, the repair round's database was extracted at its three
+corners in a scratch folder and timed as the repair round times
+(``report_stage`` of ``flow/scripts/repair.tcl``, same SDC and clock
+settings). Setup stood at -0.803 ns at ss (TNS -5.510 ns) and hold at
++0.045 ns at ff, where the round had ended at +1.349 ns on the placement
+estimate. The worst path ran from ``u_loader.g_word[4].eval_word_q[22]``
+to ``u_matrix.g_eval_bank[4].quality_row_e[11]``: two frozen gates of the
+cone (``_27178_``, nand2_1, and ``_27188_``, nand3_2) drove 0.194 and
+0.180 pF with 2.7 and 2.3 ns of slew at ss, on wires that the detailed
+route had detoured. The round had sized them on the estimate, which does
+not show the detours. The engine's sign-off would have failed setup on
+this database.
+
+The frozen design takes a second repair round on the extraction of the
+first (``5_4_repair_2``); the ECO had only one. A trial of a second round
+on the extraction of the first round's database (6 threads, scratch
+folder) found 24 slew and 4 capacitance violations, resized 15 cells
+(19 nets), found no hold violation, and routed clean in 9 passes (1,197
+to 0). The extraction of its result gave setup +0.500 ns at ss and hold
++0.045 ns at ff. The ECO therefore takes a second round (commit 6799705).
+
+Two orders were run side by side:
+
+* After the antenna stage (the committed order at first): the running
+  antenna stage is kept, the second round reads the extraction of its
+  database, and a second antenna stage takes the second round's nets.
+* Before the antenna stage: the second round reads the first round's
+  extraction and the one antenna stage follows both rounds. This was run
+  in a copy of the build folder (``/var/cache``, outside the checkout)
+  with the first order's flow edited in the copy, at 8 threads.
+
+A copied build folder found a flaw in the rebuild rule: make extracted
+the ECO stage's database again, since ``extract.tcl`` was newer in the
+fresh checkout, and OpenRCX writes the run's time into the SPEF header,
+so the repair round's stamp changed and the round started again. That
+run was stopped. ``flow/tools/keep_spef.py`` now keeps the old SPEF
+wherever a new extraction differs from it only in that line (commit
+91109dd); two extractions of the same database an hour apart were kept,
+and one with a changed line replaced. The copy's SPEFs were given new
+dates by hand, and its run then rebuilt only the stages after the first
+repair round.
