@@ -450,8 +450,9 @@ first (``5_4_repair_2``); the ECO had only one. A trial of a second round
 on the extraction of the first round's database (6 threads, scratch
 folder) found 24 slew and 4 capacitance violations, resized 15 cells
 (19 nets), found no hold violation, and routed clean in 9 passes (1,197
-to 0). The extraction of its result gave setup +0.500 ns at ss and hold
-+0.045 ns at ff. The ECO therefore takes a second round (commit 6799705).
+to 0). The extraction of its result, timed the same way, gave setup
++0.500 ns at ss and hold +0.045 ns at ff. The ECO therefore takes a
+second round (commit 6799705).
 
 Two orders were run side by side:
 
@@ -473,3 +474,31 @@ wherever a new extraction differs from it only in that line (commit
 and one with a changed line replaced. The copy's SPEFs were given new
 dates by hand, and its run then rebuilt only the stages after the first
 repair round.
+
+The first order's antenna stage went on in the release's folder. Its
+first round ended clean after 42 passes (4,149 to 623 in ten passes as
+above, then 259, 255, 241, 237, 228, 160, 135, 135, 97, 74, 49, 47 five
+times, 28, 11, 11, 2, 1 eleven times and 0), at about 20:10, the later
+passes 5 to 15 minutes each. Its second round found 14 violations on 8
+nets and placed 22 diodes, and its route went 1,741, 625, 521, 413, 330,
+318, 310 and 274 violations in eight passes by 20:31.
+
+In the copy, the second round repeated the trial's figures at 8 threads
+(24 slew and 4 capacitance violations, 15 cells resized, 50 nets
+touched, 1,197, 425, 341, 138, 85, 19, 19 and 0 violations in 8 passes,
+18:45 to 19:06). Its database, extracted and timed the same way, gave
+setup +0.500 ns at ss and hold +0.045 ns at ff (the figures of the
+run table's line ``release_1_eco_repair_2``; the lines of the earlier
+ECO stages hold the global route's estimate). The antenna stage
+followed: 119 violations (70 nets, 78 pins), 148 diodes, and 3,538,
+1,834, 1,488, 1,122, 971, 890, 673, 650, 531, 507, 240 and 191 violations
+in its first twelve passes by 20:35.
+
+The first order still needed its second antenna round, the second repair
+round and a second antenna stage; the second order needs only its one
+antenna stage. The second order became the flow (commit e956f11), the
+first order's run was stopped at 20:31, and the copy's second repair
+round and its SPEFs were moved into the release's folder, where make
+found ``7_eco_repair_2.odb`` up to date and rebuilt nothing. The
+first build's stale antenna and fill databases (section 9) were removed.
+

@@ -204,6 +204,34 @@ Antenna stage                stopped      150 diodes on 122 violations;
 The ECO's fill, final stage and views, its sign-off, the top's ECO and
 its sign-off were again not reached.
 
+In the session after, the build folder stood again and make continued
+with the same command at commit d03a415. The repair round's database,
+extracted and timed in a scratch folder while the antenna stage ran,
+showed setup at -0.803 ns at ss, where the round had ended at +1.349 ns
+on the placement estimate, so the ECO now takes a second repair round on
+the first round's extraction, ahead of its antenna stage (Pair Engine
+ECO, Run 1, section 10). The second round was built at 8 threads in a
+copy of the build folder and moved into this one, where make found it up
+to date (commit e956f11).
+
+============================ ============ ================================
+Stage of the ECO, continued  Ended        Result
+============================ ============ ================================
+Antenna stage, after the     stopped      first round: 150 diodes, 42
+first round (old order)      20:31        passes to 0 violations; second
+                                          round: 22 diodes on 14
+                                          violations, 274 violations
+                                          after 8 passes; stopped when
+                                          the order changed
+Second repair round          19:06        24 slew and 4 capacitance
+                                          violations, 15 cells resized,
+                                          50 nets; 8 passes to 0
+                                          violations; setup -0.803 ns
+                                          before it on the extraction
+Antenna stage, after both    see below    148 diodes on 119 violations
+rounds
+============================ ============ ================================
+
 5. Hand-off
 ===========
 
@@ -221,7 +249,8 @@ The frozen levels meet the release's bars: both are SIGNOFF PASS with
 project check passes but the engine's listed utilization miss (65.3%
 against 61%). Release 1.0 as the requirements define it stays open,
 because it takes the ECO's two sign-offs, which this run did not reach.
-From the repair round's database, the ECO needs about an hour and a half
-more on this machine (antenna stage about an hour, final stage and views,
-the top's ECO about 20 minutes as in its trial), and its sign-offs and
-own checks about one more.
+From the second repair round's database, the ECO needs its antenna
+stage (two to four hours at 8 threads, judging by the runs of section 4
+and of the ECO's record), then the fill, final stage and views, the
+top's ECO (about 20 minutes in its trial), and its sign-offs and own
+checks (about one hour).
