@@ -492,7 +492,10 @@ run table's line ``release_1_eco_repair_2``; the lines of the earlier
 ECO stages hold the global route's estimate). The antenna stage
 followed: 119 violations (70 nets, 78 pins), 148 diodes, and 3,538,
 1,834, 1,488, 1,122, 971, 890, 673, 650, 531, 507, 240 and 191 violations
-in its first twelve passes by 20:35.
+in its first twelve passes by 20:35, then 160, 93, 86, 75, 57, 57, 28,
+24, 24, 3 six times and 1 five times, 32 passes by 21:31, when it was
+stopped at the end of the session before its first round ended. Its
+database was not written.
 
 The first order still needed its second antenna round, the second repair
 round and a second antenna stage; the second order needs only its one

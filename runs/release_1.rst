@@ -228,8 +228,10 @@ Second repair round          19:06        24 slew and 4 capacitance
                                           50 nets; 8 passes to 0
                                           violations; setup -0.803 ns
                                           before it on the extraction
-Antenna stage, after both    see below    148 diodes on 119 violations
-rounds
+Antenna stage, after both    stopped      148 diodes on 119 violations;
+rounds                       21:31        1 violation after 32 passes of
+                                          its first round; stopped at
+                                          the end of the session
 ============================ ============ ================================
 
 5. Hand-off
