@@ -167,7 +167,7 @@ FILL_INPUT   := $(BUILD_DIR)/$(if $(filter 2,$(ROUTE_REPAIR)),5_4_repair_2,$(if 
 ECO_BASE  ?=
 ECO_STAGE ?= netlist
 ifneq ($(ECO_BASE),)
-FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_antenna,7_eco).odb
+FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_antenna_2,7_eco).odb
 ECO_FROZEN := $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.ss.spef $(ECO_BASE)/6_final.tt.spef $(ECO_BASE)/6_final.ff.spef
 
 $(BUILD_DIR)/%_synth.json: $(BUILD_DIR)/%_synth.v
@@ -213,6 +213,18 @@ $(eval $(call extract_rule,7_eco_repair))
 $(eval $(call stage_rule,7_eco_repair_2,$(BUILD_DIR)/7_eco_repair.odb,$(FLOW_DIR)/scripts/repair.tcl,ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(ECO_REPAIR_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1))
 $(STAMP_DIR)/7_eco_repair_2: $(ECO_REPAIR_SPEFS)
 $(eval $(call stage_rule,7_eco_antenna,$(BUILD_DIR)/7_eco_repair_2.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+
+# The antenna stage routes its nets again, and on the engine's ECO some
+# took detours: sign-off then found 64 pins over the slew limit at ss, the
+# worst the output of _22463_ on net _16396_, one of the 70 nets with a new
+# diode, at 3.04 ns and 180 fF (Pair Engine ECO, Run 1, section 11). A
+# third repair round reads the antenna stage's extraction, and a second
+# antenna stage takes the nets that it changed.
+ECO_ANTENNA_SPEFS := $(BUILD_DIR)/7_eco_antenna.ss.spef $(BUILD_DIR)/7_eco_antenna.tt.spef $(BUILD_DIR)/7_eco_antenna.ff.spef
+$(eval $(call extract_rule,7_eco_antenna))
+$(eval $(call stage_rule,7_eco_repair_3,$(BUILD_DIR)/7_eco_antenna.odb,$(FLOW_DIR)/scripts/repair.tcl,ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(ECO_ANTENNA_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1))
+$(STAMP_DIR)/7_eco_repair_3: $(ECO_ANTENNA_SPEFS)
+$(eval $(call stage_rule,7_eco_antenna_2,$(BUILD_DIR)/7_eco_repair_3.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 else
 # The round starts from the frozen final database without its fillers, in
 # a stage of its own (unfill.tcl); the frozen extraction stands for it.
