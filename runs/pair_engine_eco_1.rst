@@ -505,3 +505,163 @@ round and its SPEFs were moved into the release's folder, where make
 found ``7_eco_repair_2.odb`` up to date and rebuilt nothing. The
 first build's stale antenna and fill databases (section 9) were removed.
 
+
+11. The antenna stage on the changed nets alone
+===============================================
+
+In the next session make started the antenna stage again from the second
+repair round's database (commit b23b3e7, 8 threads, from 21:57). It
+repeated the figures of section 10 exactly: 3,538 violations after the
+first pass, 1 after 28 passes, and then the single met1 short through
+pass 45, 3 hours 41 minutes in. From pass 43 on the router worked on
+"stubborn tiles" around that short, on one thread, with a pass taking up
+to 22 minutes; the stage's passes end at 64, after which two more rounds
+could follow.
+
+The stage's log shows why the round took as long as a whole route. After
+``repair_antennas`` in a fresh session the router's track assignment took
+107,170 vertical and 70,858 horizontal wires, that is every net's guides,
+and its first pass worked the whole block. The diodes themselves moved no
+cell: a comparison of the database before and after the 148 diodes, in a
+scratch folder, found 148 new instances, all ``diode_2``, spread over the
+whole core, and no moved one.
+
+The antenna stage (``flow/scripts/antenna.tcl``, commit e454597) now does
+what the repair rounds do: it reads the pins that ``check_antennas``
+reports, which is the rule that sign-off applies, puts one diode beside
+each with every other cell locked, destroys the wires of those nets
+alone, and routes them on an incremental global route that leaves the old
+overflow alone. A pin that one diode does not protect is reported again
+in the next round. The old stage's run was stopped at 01:41. A scratch
+run of the same steps, started ten minutes ahead, and the stage under
+make gave the same figures pass for pass:
+
+========================== ============================================
+Figure                     Antenna stage of commit e454597, 8 threads
+========================== ============================================
+Round 1                    70 nets, 78 pins; 78 diodes; 70 nets routed
+                           again; 2,310, 599, 532, 240, 203, 200, 191,
+                           133, 95, 92, 79, 79 and 0 violations in 13
+                           passes
+Round 2                    1 net, 1 pin; 1 diode; 129, 33, 50, 40, 40
+                           and 0 violations in 6 passes
+After the rounds           0 route violations, 0 nets over the antenna
+                           rule
+Time                       01:42 to 02:24 (42 minutes)
+Stage report (estimate)    setup +1.234 ns at ss, TNS 0, hold +0.021 ns
+========================== ============================================
+
+The stage's report times the placement estimate, as the stage always
+has; the sign-off figures follow below. The fill, final stage and views
+ran at 02:24, and the engine's ECO sign-off then started beside the
+top's ECO build.
+
+The report parser of the new stage was run alone on a report with a
+``VIOLATED`` line before any net and pin, and stopped with an error, as
+it must.
+
+12. First sign-off of the ECO, and a third repair round
+=======================================================
+
+``make -k -j2 signoff-engine-eco signoff-top-eco THREADS=8
+SIGNOFF_THREADS=6`` (commit e454597) went on from the antenna stage to
+the fill, final stage and views at 02:24, and then ran the engine's
+ECO sign-off (``signoff/pair_engine_eco.toml --release``) beside the
+top's ECO. It was SIGNOFF FAIL with 27 checks passing, on two:
+
+* electrical: 64 pins over the slew limit at ss and 3 at tt, 12 pins over
+  the capacitance limit at ss and 1 at tt, in both modes. The worst was
+  the output of ``_22463_`` on net ``_16396_``, 3.037 ns and 180 fF at
+  ss, with ``eco_cell_1443/A`` and the new diode ``ANTENNA_246`` on the
+  same net; next ``place619/X`` on ``net618`` at 254 fF. Net
+  ``_16396_`` is one of the 70 nets to which the antenna stage gave a
+  diode and a new route, and ``net618`` carries the stage's diode
+  ``ANTENNA_309``: routed again with the global route's old overflow
+  left alone, such nets took detours.
+* record: runs/signoff.csv has no row for the ECO's configuration yet.
+
+Timing passed: setup +0.213 ns at ss (func), hold +0.043 ns at ff, and
+frozen pins, pin order and outline held. The frozen check counted 4,011
+cells added, 3,283 removed, 45 resized, 25 moved and 20,330 nets
+rerouted against the frozen engine; these figures are of this failing
+database.
+
+The flow now extracts the antenna stage's database and takes a third
+repair round on it, then a second antenna stage on that round's changed
+nets (commit 90ae8b5). Started at 02:40 from the antenna stage's
+database, the round found 21 slew and 6 capacitance violations (the
+resizer's count, by driver) and touched 47 nets.
+
+The round routed its 47 nets clean in 6 passes (537, 164, 99, 51, 51 and
+0 violations) and left one net over the antenna rule; the second antenna
+stage gave that net two diodes and routed it clean in 4 passes (73, 3, 3
+and 0). Fill, final stage and views followed at 02:54, and make ran the
+engine's ECO sign-off again (``make -k signoff-engine-eco THREADS=8
+SIGNOFF_THREADS=6``, commit 90ae8b5):
+
+=========================== =================== ===================
+Figure                      First sign-off      Second sign-off
+                            (commit e454597)    (commit 90ae8b5)
+=========================== =================== ===================
+Verdict                     SIGNOFF FAIL, 27    SIGNOFF FAIL, 27
+                            checks passed       checks passed
+Failed checks               electrical, record  electrical, record
+Slew, pins over at ss       64                  24
+Worst slew at ss            3.037 ns,           1.948 ns,
+                            ``_22463_/Y``       ``eco_cell_3601/A``
+Capacitance, pins over, ss  12                  2
+Setup at ss, hold at ff     +0.213, +0.043 ns   +0.538, +0.043 ns
+cells_added                 4,011               4,011
+cells_removed               3,283               3,283
+cells_resized               45                  53
+cells_moved                 25                  32
+nets_rerouted               20,330              20,340
+=========================== =================== ===================
+
+The two pins over the capacitance limit in the second sign-off are
+``u_loader.g_word[4].eval_word_q[48]`` (a frozen register, 391 fF
+against 345 fF) and ``eco_cell_1017/Y`` (123 fF against 92 fF). The 24 pins over the slew limit lie on
+five nets, and the worst two are driven by cells that are already the
+largest of their kind: ``eco_cell_1017`` (nor3_4, 8 loads, 1.95 ns at
+its loads) and ``u_loader.g_word[4].eval_word_q[48]`` (dfxtp_4, 13
+loads, 1.71 to 1.73 ns). The third round's ``repair_design`` found 21
+slew and 6 capacitance violations on the extraction and resized 13 cells;
+its log reports no buffer inserted, so a driver at its largest size kept
+its violation. Why repair_design did not buffer these nets on the
+extraction was not traced in this session. The next step is to split
+such loads with buffers in the ECO's repair round (``insert_buffer
+-load_pins``, as the hold repair of sign-off's ECO notes does) and to
+run the sign-off again.
+
+nets_rerouted counts nearly every signal net because the ECO stage
+(section 8) routed the whole block again from its guides; the other four
+counts compare cells.
+
+The record check failed because runs/signoff.csv holds no row for the
+ECO's configurations yet. A run with ``--record`` was started beside the
+second sign-off and stopped unfinished, so that no figures of a failing
+database were recorded.
+
+The project's own checks on the second sign-off's database ran after it
+(``signoff/run_all.sh``, part ``engine_eco``) and two failed:
+
+* ``scan_engine_eco``: all five chains shift (590 or 591 flops each), but
+  the structure check found 12 flops without a scan input, first
+  ``u_loader.g_word[0].eval_word_q[48]``. These are the 12 registers that
+  the patch adds (section 1): the ECO stage copies them in as plain
+  flops, outside the chains. The ECO stage does not yet swap new
+  registers to scan flops and stitch them; until it does, this check
+  fails on every ECO database.
+* ``utilization_engine_eco``: 66.4% over the core against the accepted 47
+  to 61%, the frozen engine's listed miss (65.3%) plus the patch's cells.
+
+The picture ``pair_engine_eco_1_units.png`` (made by
+``flow/scripts/unit_image.py`` from the second sign-off's
+``6_final.odb``) colours the cells by unit. The patch's new gates, which
+carry no module name and are shown as other logic (3,998 cells), stand in
+one band between the hit loader and the matrix, west of the matrix rows;
+the nets from that band into the matrix are the long ones of this
+section.
+
+.. image:: pair_engine_eco_1_units.png
+   :width: 480

@@ -234,6 +234,56 @@ rounds                       21:31        1 violation after 32 passes of
                                           the end of the session
 ============================ ============ ================================
 
+In the session after that, the build folder stood again and make
+restarted the antenna stage from the second repair round's database
+(commit b23b3e7). It repeated the earlier figures and held one met1
+short from pass 28 to pass 45, each later pass up to 22 minutes on one
+thread, and was stopped at 01:41: ``repair_antennas`` in a fresh session
+gives every net new guides, so the stage was a whole detailed route of
+the block. The stage now puts a diode beside each reported pin and routes
+only those nets (commit e454597), and a third repair round with a second
+antenna stage follows it (commit 90ae8b5), since the first sign-off found
+pins over the slew limit on the nets that the antenna stage had routed
+again (Pair Engine ECO, Run 1, sections 11 and 12).
+
+============================ ============ ================================
+Stage of the ECO, last       Ended        Result
+============================ ============ ================================
+Antenna stage (e454597)      02:24        78 diodes on 70 nets, 13 passes
+                                          to 0 violations; 1 diode on 1
+                                          net, 6 passes to 0; no net over
+                                          the antenna rule
+Engine ECO sign-off 1        02:40        SIGNOFF FAIL: electrical (64
+                                          slew pins at ss, worst
+                                          3.037 ns), record; setup
+                                          +0.213 ns, hold +0.043 ns
+Third repair round           02:50        21 slew and 6 capacitance
+(90ae8b5)                                 violations, 13 cells resized,
+                                          47 nets; 6 passes to 0
+Second antenna stage         02:52        2 diodes on 1 net; 4 passes to 0
+Engine ECO sign-off 2        03:05        SIGNOFF FAIL: electrical (24
+                                          slew pins at ss, worst
+                                          1.948 ns; 2 capacitance pins),
+                                          record; setup +0.538 ns, hold
+                                          +0.043 ns
+============================ ============ ================================
+
+The second sign-off's frozen check counted 4,011 cells added, 3,283
+removed, 53 resized, 32 moved and 20,340 nets rerouted; pins, pin order
+and outline were unchanged. Two own checks failed on that database: the
+scan check, since the patch's 12 new registers stand outside the chains,
+and the engine's utilization (66.4%). The pins over the slew limit lie on
+five nets whose drivers are already the largest of their kind (nor3_4,
+dfxtp_4); the repair round resized and did not buffer.
+
+The top's ECO was built on the first ECO views at 02:33: its repair
+round touched no net. Its sign-off (``signoff/associator_eco.toml
+--release``) ran from 02:36; the engine views were replaced under it at
+02:54 by the second build, so its figures are not a sign-off of either.
+Its checks through LVS passed, frozen pins, pin order, outline,
+placement and netlist among them, and it was stopped during DRC to land
+the session.
+
 5. Hand-off
 ===========
 
@@ -250,9 +300,12 @@ The frozen levels meet the release's bars: both are SIGNOFF PASS with
 ``--release`` from one make signoff of an empty build folder, and every
 project check passes but the engine's listed utilization miss (65.3%
 against 61%). Release 1.0 as the requirements define it stays open,
-because it takes the ECO's two sign-offs, which this run did not reach.
-From the second repair round's database, the ECO needs its antenna
-stage (two to four hours at 8 threads, judging by the runs of section 4
-and of the ECO's record), then the fill, final stage and views, the
-top's ECO (about 20 minutes in its trial), and its sign-offs and own
-checks (about one hour).
+because it takes the ECO's two sign-offs, which do not pass yet.
+The ECO's engine is now routed clean and antenna clean through two
+antenna stages and three repair rounds, with setup +0.538 ns and hold
++0.043 ns at sign-off, and fails only the slew and capacitance limits on
+five nets and the record of its configuration. Left for the release: a
+repair of those nets by buffering, the patch's 12 registers swapped to
+scan flops and stitched, a run with ``--record`` for each ECO
+configuration, the top's ECO on the final engine views and its sign-off,
+and the ECO's hand-off views.
