@@ -280,9 +280,15 @@ The top's ECO was built on the first ECO views at 02:33: its repair
 round touched no net. Its sign-off (``signoff/associator_eco.toml
 --release``) ran from 02:36; the engine views were replaced under it at
 02:54 by the second build, so its figures are not a sign-off of either.
-Its checks through LVS passed, frozen pins, pin order, outline,
-placement and netlist among them, and it was stopped during DRC to land
-the session.
+It was SIGNOFF FAIL with 29 checks passing, on levels (the engine's ECO
+sign-off fails) and record (no row). Frozen pins, pin order, outline,
+placement and netlist held, every count 0; setup +0.235 ns, hold
++0.030 ns, both timed before the views were replaced; DRC passed at
+2,181 s. The project's checks of the top's ECO then ran on the final
+engine build (commit 90ae8b5): flat timing passed (setup +0.261 ns at
+ss, hold +0.037 ns at ff, in both modes), the budgets passed in the func
+and shift modes, the top's utilization passed, and the scan check failed
+on the engine's 12 unscanned registers.
 
 5. Hand-off
 ===========

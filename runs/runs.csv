@@ -44,3 +44,4 @@ release_1_eco_repair,pair_engine,7_eco_repair,1.349,0.000,-0.044,,0,206405,ed71a
 release_1_eco_repair_2,pair_engine,7_eco_repair_2,0.500,0.000,0.045,,0,206487,e956f11,2026-12-26
 release_1_eco_signoff_1,pair_engine,6_final,0.213,0.000,0.043,,0,206684,e454597,2026-12-27
 release_1_eco_signoff_2,pair_engine,6_final,0.538,0.000,0.043,,0,206756,90ae8b5,2026-12-27
+release_1_top_eco_signoff_1,associator,6_final,0.235,0.000,0.030,,0,4055324,e454597,2026-12-27
