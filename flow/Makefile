@@ -167,7 +167,7 @@ FILL_INPUT   := $(BUILD_DIR)/$(if $(filter 2,$(ROUTE_REPAIR)),5_4_repair_2,$(if 
 ECO_BASE  ?=
 ECO_STAGE ?= netlist
 ifneq ($(ECO_BASE),)
-FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_antenna_2,7_eco).odb
+FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_antenna_3,7_eco).odb
 ECO_FROZEN := $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.ss.spef $(ECO_BASE)/6_final.tt.spef $(ECO_BASE)/6_final.ff.spef
 
 $(BUILD_DIR)/%_synth.json: $(BUILD_DIR)/%_synth.v
@@ -225,6 +225,21 @@ $(eval $(call extract_rule,7_eco_antenna))
 $(eval $(call stage_rule,7_eco_repair_3,$(BUILD_DIR)/7_eco_antenna.odb,$(FLOW_DIR)/scripts/repair.tcl,ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(ECO_ANTENNA_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=0 REPAIR_ALLOW_CONGESTION=1))
 $(STAMP_DIR)/7_eco_repair_3: $(ECO_ANTENNA_SPEFS)
 $(eval $(call stage_rule,7_eco_antenna_2,$(BUILD_DIR)/7_eco_repair_3.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+
+# Sign-off of the second antenna stage's result found 24 pins over the
+# slew limit at ss on three nets that the third repair round had resized
+# without a buffer, and the scan check found the patch's 12 registers
+# outside the chains (Pair Engine ECO, Run 1, section 12). A last edit
+# stage (eco_finish.py) buffers the nets over the slew target on that
+# stage's extraction and stitches the new registers into the frozen
+# chains, and a third antenna stage takes the nets that it changed.
+ECO_ANTENNA_2_SPEFS := $(BUILD_DIR)/7_eco_antenna_2.ss.spef $(BUILD_DIR)/7_eco_antenna_2.tt.spef $(BUILD_DIR)/7_eco_antenna_2.ff.spef
+ECO_CHAINS := $(ECO_BASE)/reports/scan_chains.rpt
+ROUTE_PYTHON_RUN := THREADS=$(ROUTE_THREADS) $(OPENROAD) -python -no_splash -exit -threads $(ROUTE_THREADS)
+$(eval $(call extract_rule,7_eco_antenna_2))
+$(eval $(call stage_rule,7_eco_finish,$(BUILD_DIR)/7_eco_antenna_2.odb,$(FLOW_DIR)/scripts/eco_finish.py,ECO_CHAINS=$(ECO_CHAINS) $(ROUTE_PYTHON_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/scan.py $(ECO_CHAINS) $(ECO_ANTENNA_2_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(STAMP_DIR)/7_eco_finish: $(ECO_ANTENNA_2_SPEFS)
+$(eval $(call stage_rule,7_eco_antenna_3,$(BUILD_DIR)/7_eco_finish.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 else
 # The round starts from the frozen final database without its fillers, in
 # a stage of its own (unfill.tcl); the frozen extraction stands for it.

@@ -47,7 +47,9 @@ release() {
     signoff run "signoff/$1.toml" --release --out "$out/$1" -j "$threads"
 }
 
-# Own checks of the engine of one release
+# Own checks of the engine of one release. The chain report is the
+# level's own: the engine's ECO writes its chains again with the patch's
+# registers in them (eco_finish.py), and the top's ECO keeps the top's.
 engine_checks() {
     local suffix=$1
     local engine=build/pair_engine$suffix
@@ -57,7 +59,7 @@ engine_checks() {
 
     # Scan shift through every chain on the final netlist
     step scan_engine$suffix python3 signoff/checks/scan_shift.py --level pair_engine \
-        --netlist "$engine/6_final.v" --chains build/pair_engine/reports/scan_chains.rpt \
+        --netlist "$engine/6_final.v" --chains "$engine/reports/scan_chains.rpt" \
         --out "$out/scan_pair_engine$suffix"
 }
 
@@ -73,7 +75,7 @@ top_checks() {
     # Scan shift through every chain, through the engines
     step scan_top$suffix python3 signoff/checks/scan_shift.py --level associator \
         --netlist "$top/6_final.v" --engine-netlist "$engine/6_final.v" \
-        --chains build/associator/reports/scan_chains.rpt --engine-chains build/pair_engine/reports/scan_chains.rpt \
+        --chains build/associator/reports/scan_chains.rpt --engine-chains "$engine/reports/scan_chains.rpt" \
         --out "$out/scan_associator$suffix"
 
     # Flat timing and the top's clock tree across both levels
