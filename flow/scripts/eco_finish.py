@@ -318,7 +318,14 @@ if __name__ == "__main__":
 
     tech = Tech()
     design = Design(tech)
-    tcl = design.evalTclString
+
+    # evalTclString reports a Tcl error and goes on, so every command runs
+    # under catch and an error stops the stage
+    def tcl(command):
+        if design.evalTclString(f"catch {{{command}}} ::eco_finish_result") != "0":
+            fail(f"{command}: {design.evalTclString('set ::eco_finish_result')}")
+        return design.evalTclString("set ::eco_finish_result")
+
     flow_dir = environment["FLOW_DIR"]
     reports = pathlib.Path(environment["REPORT_DIR"])
     stage = environment["STAGE"]
@@ -374,12 +381,12 @@ if __name__ == "__main__":
     log(f"scan: {len(added)} registers into the chains, "
         + ", ".join(f"chain {index} {len(names)}" for index, names in sorted(chains.items())))
 
-    # Hold on the new scan links and the buffered paths, as the repair
-    # rounds repair it
-    if float(tcl("sta::time_sta_ui [sta::worst_slack_cmd max]")) < float(tcl("design_setting eco_setup_margin 0.0")):
-        tcl("repair_timing -setup -setup_margin [design_setting eco_setup_margin 0.0] -repair_tns 100 -skip_last_gasp")
-    tcl("repair_timing -hold -hold_margin [design_setting eco_hold_margin 0.02] -allow_setup_violations "
-        "-max_buffer_percent [design_setting hold_buffer_percent 20]")
+    # No timing repair follows. The edits above go to the database outside
+    # the resizer, and the estimator then holds nets with invalid
+    # parasitics: repair_timing stopped on it in the first run of this
+    # stage (EST-0104, inconsistent parasitics state). The stage reports
+    # setup and hold on the placement estimate after its route, and
+    # sign-off times the result on its extraction.
 
     # Legalization with every unchanged cell locked
     statuses = {}
