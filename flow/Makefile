@@ -167,7 +167,7 @@ FILL_INPUT   := $(BUILD_DIR)/$(if $(filter 2,$(ROUTE_REPAIR)),5_4_repair_2,$(if 
 ECO_BASE  ?=
 ECO_STAGE ?= netlist
 ifneq ($(ECO_BASE),)
-FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_antenna_3,7_eco).odb
+FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_antenna_4,7_eco).odb
 ECO_FROZEN := $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.ss.spef $(ECO_BASE)/6_final.tt.spef $(ECO_BASE)/6_final.ff.spef
 
 $(BUILD_DIR)/%_synth.json: $(BUILD_DIR)/%_synth.v
@@ -240,6 +240,19 @@ $(eval $(call extract_rule,7_eco_antenna_2))
 $(eval $(call stage_rule,7_eco_finish,$(BUILD_DIR)/7_eco_antenna_2.odb,$(FLOW_DIR)/scripts/eco_finish.py,ECO_CHAINS=$(ECO_CHAINS) $(ROUTE_PYTHON_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/scan.py $(ECO_CHAINS) $(ECO_ANTENNA_2_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 $(STAMP_DIR)/7_eco_finish: $(ECO_ANTENNA_2_SPEFS)
 $(eval $(call stage_rule,7_eco_antenna_3,$(BUILD_DIR)/7_eco_finish.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+
+# The last edit stage's changed nets took detours too: sign-off of its
+# result found a new register's net at 1,896 um of wire where it had 562
+# um, 434 fF and 3.41 ns at ss, and group buffers behind a weak driver's
+# detoured trunk (Pair Engine ECO, Run 1, section 13). A slew stage
+# (eco_slew.py) on the third antenna stage's extraction buffers the nets
+# over the target again, each with a strong buffer beside its driver, and
+# a fourth antenna stage follows.
+ECO_ANTENNA_3_SPEFS := $(BUILD_DIR)/7_eco_antenna_3.ss.spef $(BUILD_DIR)/7_eco_antenna_3.tt.spef $(BUILD_DIR)/7_eco_antenna_3.ff.spef
+$(eval $(call extract_rule,7_eco_antenna_3))
+$(eval $(call stage_rule,7_eco_slew,$(BUILD_DIR)/7_eco_antenna_3.odb,$(FLOW_DIR)/scripts/eco_slew.py,$(ROUTE_PYTHON_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/eco_finish.py $(FLOW_DIR)/scripts/scan.py $(ECO_ANTENNA_3_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(STAMP_DIR)/7_eco_slew: $(ECO_ANTENNA_3_SPEFS)
+$(eval $(call stage_rule,7_eco_antenna_4,$(BUILD_DIR)/7_eco_slew.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 else
 # The round starts from the frozen final database without its fillers, in
 # a stage of its own (unfill.tcl); the frozen extraction stands for it.
