@@ -145,11 +145,33 @@ and 3,283 frozen cells are swept as dead, and 5,178 nets are touched
 (the ECO stage's own count at commit ed71a93, Pair Engine ECO record,
 section 9). The first ECO of release 1 created 4,011 cells, of which 15
 buffers drove their own inputs; the final stage's loop check found them,
-and the ECO was built again with the fix. The frozen
-check's counts of sign-off (cells added, removed, resized and moved, nets
-rerouted) come from the ECO's sign-off, which has not been run. Until the ECO release is signed off, the
-views of section 2 and the sign-off figures are those of the frozen
-release. The 12 new flip-flops stay out of the scan chains.
+and the ECO was built again with the fix. After three repair rounds and
+the antenna stages, a last edit stage buffers the nets that the
+extraction shows over 1.35 ns at ss and swaps the 12 new registers to
+scan flops stitched into the engine's chain 0, which grows from 590 to
+602 flip-flops; a slew stage then gives the nets still over that target
+a strong buffer beside the driver (Pair Engine ECO record, section 13).
+
+The engine's ECO is signed off: ``signoff/pair_engine_eco.toml`` with the
+release bars is SIGNOFF PASS (29 checks, commit 7964816; setup
++0.538 ns at ss, hold +0.043 ns at ff). Its frozen check against the
+released engine counted:
+
+=============== ======= ================================================
+Count           Value   Note
+=============== ======= ================================================
+cells_added     4,040   the patch's cones, the repair rounds' and last
+                        stages' buffers, and the antenna stages' diodes
+cells_removed   3,283   frozen cells swept as dead by the ECO stage
+cells_resized   53      frozen cells resized by the repair rounds
+cells_moved     32      frozen cells moved by legalization
+nets_rerouted   20,387  the ECO stage routed the whole block again
+=============== ======= ================================================
+
+The engine's pins, pin order and outline are unchanged. The engine's
+chain report after the ECO is ``reports/scan_chains.rpt`` of its ECO
+build. Until the top's ECO is signed off, the sign-off figures of the
+top in sections 2 and 7 are those of the frozen release.
 
 7. Partition budgets
 ====================

@@ -619,8 +619,8 @@ nets_rerouted               20,330              20,340
 =========================== =================== ===================
 
 The two pins over the capacitance limit in the second sign-off are
-``u_loader.g_word[4].eval_word_q[48]`` (a frozen register, 391 fF
-against 345 fF) and ``eco_cell_1017/Y`` (123 fF against 92 fF). The 24 pins over the slew limit lie on
+``u_loader.g_word[4].eval_word_q[48]`` (391 fF against 345 fF; one of
+the patch's 12 new registers, not a frozen one, as section 13 notes) and ``eco_cell_1017/Y`` (123 fF against 92 fF). The 24 pins over the slew limit lie on
 five nets, and the worst two are driven by cells that are already the
 largest of their kind: ``eco_cell_1017`` (nor3_4, 8 loads, 1.95 ns at
 its loads) and ``u_loader.g_word[4].eval_word_q[48]`` (dfxtp_4, 13
@@ -665,3 +665,157 @@ section.
 
 .. image:: pair_engine_eco_1_units.png
    :width: 480
+
+
+13. The last edit: buffers on slow nets, the new registers into the chains
+==========================================================================
+
+A last edit stage (``flow/scripts/eco_finish.py``, commit 92c6013) now
+follows the second antenna stage, on that stage's extraction, and a third
+antenna stage follows it. It does two things that the repair rounds did
+not:
+
+* Buffers. Every net with a pin over 1.35 ns at ss (a tenth inside the
+  1.5 ns limit) or over its capacitance limit gets its loads grouped by
+  place (closest first, a group's bounding box within 100 um of half
+  perimeter). Each group of two or more loads further than 30 um from the
+  driver gets a buf_4 at its centre, and a driver that is neither a
+  register nor a buffer, or whose net got no group buffer, gets one more
+  buf_4 halfway to the centre of the loads left to it.
+* Scan. Each of the patch's plain registers becomes its scan equivalent
+  (dfxtp_N to sdfxtp_N), takes the scan enable net of the nearest chained
+  flop on its clock and enters the chain just after that flop (just
+  before it, where that flop ends its chain). ``reports/scan_chains.rpt``
+  of the ECO build is written again, and the project's scan check now
+  reads each level's own chain report (``signoff/run_all.sh``).
+
+Section 12 named ``u_loader.g_word[4].eval_word_q[48]`` a frozen
+register. It is not: the 12 registers that the patch adds are the
+``eval_word_q[48]`` and ``stage_word_q[48]`` bits of the loader's six
+words, and the net of that register, ``eco_net_885``, is the patch's.
+
+Both parsers of the stage were seen to stop on a bad input: the violator
+report with a stray line after a pin line ("unparsed line", line 6), and
+a chain report whose positions skip a number ("unparsed line", line 3).
+
+A trial of the stage on the second sign-off's final database (same nets,
+its extraction) picked 55 pins on 9 nets and put all 12 registers into
+chain 0, which grew from 590 to 602 flops (the limit is 1,000). Under
+make (``make -k -j2 signoff-engine-eco signoff-top-eco THREADS=8
+SIGNOFF_THREADS=6``, commit 92c6013) the stage's first run went past an
+error: ``repair_timing -hold`` stopped on EST-0104 (inconsistent
+parasitics state, since the stage's own database edits had left the
+estimator with invalid nets), OpenROAD's Python ``evalTclString``
+printed it and went on, the stage routed clean, and make's log check
+then rejected the stage, as it must, after 57 minutes. Every Tcl command
+of the stage now runs under ``catch`` and stops it on an error, and the
+timing repair is left out (commit 2ccd2f8); the stage reports setup and
+hold on the placement estimate after its route, and sign-off times the
+result. The second run repeated the first pass for pass:
+
+=============================== ==========================================
+Figure                          Last edit stage (commit 2ccd2f8)
+=============================== ==========================================
+Pins over 1.35 ns or the        55 pins on 9 nets: eco_net_1018, 885, 482,
+capacitance limit, ss           903 and 76 of the patch, and the frozen
+                                nets _03632_, _03773_, _12221_, net646
+Buffers                         21 buf_4: 15 at groups, 6 halfway
+                                from drivers to their loads
+Registers into the chains       12, all in chain 0 (602 flops)
+Legalization                    33 cells, max displacement 69 um
+Nets routed again               80
+Detailed route                  17 passes to 0 violations (1,534, 693,
+                                587, 357, 288, 253, 220, 192, 146, 144,
+                                104, 104, 31, 26, 26, 26, 0), 57 minutes
+Antenna nets after it           4
+Third antenna stage             4 diodes on 4 nets, 6 passes to 0, no net
+                                over the rule
+=============================== ==========================================
+
+Fill, final stage and views followed, and make ran the engine's ECO
+sign-off (``signoff/pair_engine_eco.toml --release``, commit 2ccd2f8). It
+was SIGNOFF FAIL with 26 checks passing, on three:
+
+* electrical: 15 pins over the slew limit at ss (10 at tt) and one over
+  the capacitance limit, in both modes. Ten lie on ``eco_net_734``,
+  the net of the new register ``u_loader.g_word[3].eval_word_q[48]``
+  (sdfxtp_2, 434 fF against 194 fF, 3.41 ns at its loads). Before the
+  stage this net had 7 loads about 300 um away on 562 um of wire and was
+  under the target; the register, wider as a scan flop, was legalized
+  about 40 um away, the net took the scan input of the next flop in its chain,
+  and its new route took 1,896 um. The other five pins are the inputs of
+  the group buffers that the stage gave ``eco_net_482``
+  (``eco_finish_buf_9`` to ``12``, 1.52 to 1.55 ns) and a diode on the
+  same net, behind 1,500 um of wire from a sdfxtp_4.
+* slack: setup -0.879 ns at ss (func), from that register to
+  ``u_matrix.g_eval_bank[2].candidate_row_e[3]``, 27 endpoints missing.
+  Hold +0.043 ns.
+* record: runs/signoff.csv has no row for the configuration.
+
+The frozen check passed (pins, pin order, outline unchanged) and counted
+4,032 cells added, 3,283 removed, 53 resized, 32 moved and 20,375 nets
+rerouted. The project's scan check passed on this database for the first
+time: five chains shift, 0 structure findings, 1,396 shift cycles. The
+engine's utilization check failed as listed (the frozen engine's miss
+plus the patch's cells).
+
+The detours are the cause, not the buffering rule: every stage of this
+ECO routes its changed nets on an incremental global route with the old
+overflow left alone, through the crowded band between the loader and the
+matrix. A buffer at a group does not help while a weak driver still
+drives the detoured trunk to it. A slew stage (``flow/scripts/
+eco_slew.py``, commit 7964816) now follows the third antenna stage, on
+its extraction: each net over the target gets its groups buffered as
+before and then a buf_8 beside its driver that takes the trunk, whatever
+the driver is, and a fourth antenna stage follows. A trial on the
+failing database picked 22 pins on 4 nets: ``eco_net_734`` and
+``eco_net_482`` (2 group buffers each) and two single-load nets of weak
+drivers (``eco_net_157``, o21ai_0, and ``eco_net_2976``, nor2_1).
+
+Make ran again at commit 7964816 and started from the extraction of the
+third antenna stage, every earlier stamp holding:
+
+=============================== ==========================================
+Figure                          Slew stage (commit 7964816)
+=============================== ==========================================
+Pins over 1.35 ns or the        22 pins on 4 nets: eco_net_734, 482, 157
+capacitance limit, ss           and 2976
+Buffers                         8: 4 buf_4 at groups, 4 buf_8 beside
+                                drivers
+Legalization                    8 cells, max displacement 15.1 um
+Nets routed again               12
+Detailed route                  14 passes to 0 violations (358, 171, 158,
+                                133, 125, 116, 114, 114, 114, 114, 42,
+                                17, 17, 0), 44 minutes
+Antenna nets after it           0; the fourth antenna stage had nothing
+                                to do
+=============================== ==========================================
+
+Fill, final stage and views followed at 07:32. Two sign-offs of the
+engine's ECO then ran side by side: make's (``--release``) and one with
+``--record``, which writes the configuration's row of runs/signoff.csv
+(``signoff run`` refuses ``--record`` together with ``--release``):
+
+=========================== =================== ===================
+Figure                      Sign-off 3          Sign-off 4
+                            (commit 2ccd2f8)    (commit 7964816)
+=========================== =================== ===================
+Verdict, --release          SIGNOFF FAIL, 26    SIGNOFF FAIL, 28
+                            checks passed       checks passed
+Failed checks               electrical, slack,  record (no row yet)
+                            record
+Verdict, --record           not run             SIGNOFF PASS, 28
+                                                checks passed
+Slew, pins over at ss       15                  0
+Capacitance, pins over, ss  1                   0
+Setup at ss, hold at ff     -0.879, +0.043 ns   +0.538, +0.043 ns
+cells_added                 4,032               4,040
+cells_removed               3,283               3,283
+cells_resized               53                  53
+cells_moved                 32                  32
+nets_rerouted               20,375              20,387
+=========================== =================== ===================
+
+The project's own checks on the same database (``signoff/run_all.sh``,
+part ``engine_eco``): the scan check passed (five chains, 0 structure
+findings), and the engine's utilization check failed as listed.

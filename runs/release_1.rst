@@ -290,6 +290,66 @@ ss, hold +0.037 ns at ff, in both modes), the budgets passed in the func
 and shift modes, the top's utilization passed, and the scan check failed
 on the engine's 12 unscanned registers.
 
+In the session after, the build folder stood again. A last edit stage
+now buffers the nets over the slew target on the second antenna stage's
+extraction and stitches the patch's 12 registers into the scan chains,
+and a third antenna stage follows (commits 92c6013 and 2ccd2f8); a slew
+stage with a fourth antenna stage followed the third sign-off (commit
+7964816). Make ran with the same command at each commit (Pair Engine
+ECO, Run 1, section 13).
+
+============================ ============ ================================
+Stage of the ECO, session 14 Ended        Result
+============================ ============ ================================
+Last edit stage (92c6013)    05:05,       21 buffers on 9 nets, 12
+                             rejected     registers into chain 0, 80 nets,
+                                          17 passes to 0; rejected by the
+                                          log check on EST-0104 from its
+                                          hold repair
+Last edit stage (2ccd2f8)    06:06        the same edits without the
+                                          timing repair; 17 passes to 0;
+                                          4 antenna nets
+Third antenna stage          06:26        4 diodes on 4 nets, 6 passes
+                                          to 0
+Engine ECO sign-off 3        06:41        SIGNOFF FAIL: electrical (15
+                                          slew pins at ss, worst
+                                          3.411 ns; 1 capacitance pin),
+                                          slack (setup -0.879 ns), record;
+                                          hold +0.043 ns; scan check
+                                          passes
+Slew stage (7964816)         07:30        8 buffers on 4 nets (a buf_8
+                                          beside each driver), 12 nets;
+                                          14 passes to 0; fourth antenna
+                                          stage with nothing to do
+Engine ECO sign-off 4        07:47        make's --release run: SIGNOFF
+                                          FAIL on record alone (28
+                                          passed); a --record run beside
+                                          it: SIGNOFF PASS, row written
+Engine ECO sign-off 5        08:07        --release after the record:
+                                          SIGNOFF PASS, 29 checks; setup
+                                          +0.538 ns, hold +0.043 ns
+Top's ECO round              07:39        on the final engine views:
+                                          nothing to repair, 0 nets
+============================ ============ ================================
+
+The engine's ECO is signed off at sign-off 5 (``signoff run
+signoff/pair_engine_eco.toml --release``, commit 7964816, in the release
+clone with runs/signoff.csv holding the row that sign-off 4's record run
+wrote). Its frozen check counted 4,040 cells added, 3,283 removed, 53
+resized, 32 moved and 20,387 nets rerouted; pins, pin order and outline
+held. The scan check passed; the engine's utilization check failed as
+listed.
+
+make's sign-off of the top's ECO started at 07:49 and was stopped by hand
+after 69 s, since without a row in runs/signoff.csv its record check
+could only fail; a ``--record`` run of ``signoff/associator_eco.toml``
+had started at 07:50, and a ``--release`` run follows it. The project's
+checks of the top's ECO ran in make's part on the final build: the
+scan shift through all 27 chains passed, with the engine's new chain
+report; flat timing passed (setup +0.262 ns at ss, hold +0.037 ns at
+ff); the budgets passed in the func and shift modes; and the top's
+utilization passed.
+
 5. Hand-off
 ===========
 
@@ -297,7 +357,15 @@ on the engine's 12 unscanned registers.
 sign-off and gathered both released levels in ``build/handoff``: GDS,
 abstract LEF, netlist, Liberty and SPEF at ss, tt and ff, and the SDC of
 the func and shift modes. Only the top's views were new; the engine's
-stood from the build. The ECO's hand-off was not run.
+stood from the build.
+
+``make handoff-eco THREADS=8`` ran at 08:07, after the engine's ECO
+sign-off 5 and beside the top's ECO record run, on the final ECO builds
+of commit 7964816: it built the top's ECO views (Liberty at ss, tt and ff,
+each in a session of its own corner, LEF and the two modes' SDC) and
+gathered both ECO levels in ``build/handoff/pair_engine_eco`` and
+``build/handoff/associator_eco`` at 08:10, with GDS, netlist and SPEF at
+the three corners.
 
 6. Release 1.0
 ==============

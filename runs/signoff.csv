@@ -30,3 +30,18 @@ pair_engine,setup_slack_ns,0.613953
 pair_engine,synth_cells,21517
 pair_engine,timed_endpoints,12146
 pair_engine,wire_length_um,969934
+pair_engine_eco,bench_idle_latency_cycles,27
+pair_engine_eco,bench_track_latency_cycles,24
+pair_engine_eco,bench_window_cycles,2
+pair_engine_eco,cell_area_um2,201934
+pair_engine_eco,core_area_um2,311399
+pair_engine_eco,die_area_um2,322710
+pair_engine_eco,excepted_endpoints,0
+pair_engine_eco,exceptions,2
+pair_engine_eco,hold_slack_ns,0.042899
+pair_engine_eco,period_ns,12.5
+pair_engine_eco,power_mw,5.47898
+pair_engine_eco,setup_slack_ns,0.538181
+pair_engine_eco,synth_cells,22246
+pair_engine_eco,timed_endpoints,12194
+pair_engine_eco,wire_length_um,1.02139e+06
