@@ -656,9 +656,11 @@ The project's own checks on the second sign-off's database ran after it
   to 61%, the frozen engine's listed miss (65.3%) plus the patch's cells.
 
 The picture ``pair_engine_eco_1_units.png`` (made by
-``flow/scripts/unit_image.py`` from the second sign-off's
-``6_final.odb``) colours the cells by unit. The patch's new gates, which
-carry no module name and are shown as other logic (3,998 cells), stand in
+``flow/scripts/unit_image.py`` from the ``6_final.odb`` of the signed-off
+build of section 13, commit 7964816; the second sign-off's database gave
+the same picture but for the last stages' cells) colours the cells
+by unit. The patch's new gates, which
+carry no module name and are shown as other logic (4,028 cells), stand in
 one band between the hit loader and the matrix, west of the matrix rows;
 the nets from that band into the matrix are the long ones of this
 section.
@@ -818,4 +820,5 @@ nets_rerouted               20,375              20,387
 
 The project's own checks on the same database (``signoff/run_all.sh``,
 part ``engine_eco``): the scan check passed (five chains, 0 structure
-findings), and the engine's utilization check failed as listed.
+findings), and the engine's utilization check failed as listed (66.5%
+against 47 to 61%; the frozen engine's 65.3% plus the patch's cells).
