@@ -343,7 +343,12 @@ listed.
 make's sign-off of the top's ECO started at 07:49 and was stopped by hand
 after 69 s, since without a row in runs/signoff.csv its record check
 could only fail; a ``--record`` run of ``signoff/associator_eco.toml``
-had started at 07:50, and a ``--release`` run follows it. The project's
+had started at 07:50. It was SIGNOFF PASS at 08:35 with 30 checks,
+levels among them, and wrote the configuration's row: setup +0.233 ns at
+ss, hold +0.030 ns at ff, clock slew 140.8 ps at tt, port skew 0.408 ns,
+DRC clean, and the frozen pins, pin order, outline, placement and
+netlist held with all five counts at 0 (the top's ECO round repaired
+nothing). A ``--release`` run followed from 08:36. The project's
 checks of the top's ECO ran in make's part on the final build: the
 scan shift through all 27 chains passed, with the engine's new chain
 report; flat timing passed (setup +0.262 ns at ss, hold +0.037 ns at
@@ -373,13 +378,13 @@ the three corners.
 The frozen levels meet the release's bars: both are SIGNOFF PASS with
 ``--release`` from one make signoff of an empty build folder, and every
 project check passes but the engine's listed utilization miss (65.3%
-against 61%). Release 1.0 as the requirements define it stays open,
-because it takes the ECO's two sign-offs, which do not pass yet.
-The ECO's engine is now routed clean and antenna clean through two
-antenna stages and three repair rounds, with setup +0.538 ns and hold
-+0.043 ns at sign-off, and fails only the slew and capacitance limits on
-five nets and the record of its configuration. Left for the release: a
-repair of those nets by buffering, the patch's 12 registers swapped to
-scan flops and stitched, a run with ``--record`` for each ECO
-configuration, the top's ECO on the final engine views and its sign-off,
-and the ECO's hand-off views.
+against 61%). The late change is signed off at both levels on the same
+build folder, which make continued stage by stage as the ECO's flow grew
+(commit 7964816): the engine's ECO is SIGNOFF PASS with ``--release`` (29
+checks), and the top's ECO is SIGNOFF PASS in its record run (30
+checks). The project's checks on both ECO levels pass but the engine's
+utilization (66.5%). Open for release 1.0 as the requirements define it:
+the listed utilization miss, and one make signoff of all four
+configurations from an empty build folder, which has not been run since
+the ECO's last edit and slew stages were added (the ECO's stages take
+about seven hours of routing at 8 threads on this machine).
