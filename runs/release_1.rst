@@ -386,5 +386,5 @@ checks). The project's checks on both ECO levels pass but the engine's
 utilization (66.5%). Open for release 1.0 as the requirements define it:
 the listed utilization miss, and one make signoff of all four
 configurations from an empty build folder, which has not been run since
-the ECO's last edit and slew stages were added (the ECO's stages take
-about seven hours of routing at 8 threads on this machine).
+the ECO's last edit and slew stages were added (the ECO's stages alone
+take several hours of routing at 8 threads on this machine).
