@@ -173,8 +173,8 @@ chain report after the ECO is ``reports/scan_chains.rpt`` of its ECO
 build. The top's ECO takes the engine's new views and repaired nothing:
 its frozen check counted 0 cells added, removed, resized and moved and 0
 nets rerouted, and its placement and netlist are the frozen top's. Its
-sign-off (``signoff/associator_eco.toml``, record run, commit 7964816)
-is SIGNOFF PASS with setup +0.233 ns at ss and hold +0.030 ns at ff, and
+sign-off (``signoff/associator_eco.toml`` with the release bars, commit
+7964816) is SIGNOFF PASS with setup +0.233 ns at ss and hold +0.030 ns at ff, and
 the budgets of section 7 hold at all four copies of the ECO engine. Both
 ECO levels' views are built by ``make handoff-eco`` into
 ``build/handoff/pair_engine_eco`` and ``build/handoff/associator_eco``.

@@ -330,6 +330,10 @@ Engine ECO sign-off 5        08:07        --release after the record:
                                           +0.538 ns, hold +0.043 ns
 Top's ECO round              07:39        on the final engine views:
                                           nothing to repair, 0 nets
+Top ECO sign-off, --record   08:35        SIGNOFF PASS, 30 checks; row
+                                          written
+Top ECO sign-off, --release  09:21        SIGNOFF PASS, 31 checks; setup
+                                          +0.233 ns, hold +0.030 ns
 ============================ ============ ================================
 
 The engine's ECO is signed off at sign-off 5 (``signoff run
@@ -348,7 +352,9 @@ levels among them, and wrote the configuration's row: setup +0.233 ns at
 ss, hold +0.030 ns at ff, clock slew 140.8 ps at tt, port skew 0.408 ns,
 DRC clean, and the frozen pins, pin order, outline, placement and
 netlist held with all five counts at 0 (the top's ECO round repaired
-nothing). A ``--release`` run followed from 08:36. The project's
+nothing). A ``--release`` run followed from 08:35, with the row in
+runs/signoff.csv, and was SIGNOFF PASS at 09:21 with 31 checks, record
+and levels among them. The project's
 checks of the top's ECO ran in make's part on the final build: the
 scan shift through all 27 chains passed, with the engine's new chain
 report; flat timing passed (setup +0.262 ns at ss, hold +0.037 ns at
@@ -381,8 +387,7 @@ project check passes but the engine's listed utilization miss (65.3%
 against 61%). The late change is signed off at both levels on the same
 build folder, which make continued stage by stage as the ECO's flow grew
 (commit 7964816): the engine's ECO is SIGNOFF PASS with ``--release`` (29
-checks), and the top's ECO is SIGNOFF PASS in its record run (30
-checks). The project's checks on both ECO levels pass but the engine's
+checks), and so is the top's ECO (31 checks). The project's checks on both ECO levels pass but the engine's
 utilization (66.5%). Open for release 1.0 as the requirements define it:
 the listed utilization miss, and one make signoff of all four
 configurations from an empty build folder, which has not been run since

@@ -48,3 +48,4 @@ release_1_top_eco_signoff_1,associator,6_final,0.235,0.000,0.030,,0,4055324,e454
 release_1_eco_signoff_3,pair_engine,6_final,-0.879,-7.345,0.043,,0,206999,2ccd2f8,2026-12-27
 release_1_eco_signoff_4,pair_engine,6_final,0.538,0.000,0.043,,0,207089,7964816,2026-12-27
 release_1_top_eco_signoff_2,associator,6_final,0.233,0.000,0.030,,0,4055324,7964816,2026-12-27
+release_1_top_eco_signoff_3,associator,6_final,0.233,0.000,0.030,,0,4055324,7964816,2026-12-27
