@@ -161,28 +161,50 @@ handoff-eco: eco
 # release bars, then the project's own checks on the final databases and
 # netlists, each level as soon as it is built. Within a part every step
 # runs, and the part fails if any of them did. With make -j3 the top and
-# the engine's ECO build side by side while the engine is signed off; -k
-# lets the other parts run where one failed. SIGNOFF_THREADS sets the
+# the engine's ECO build side by side while the engine is signed off, and
+# each top's part starts once the engine's part of its release has ended;
+# -k lets the other parts run where one failed. SIGNOFF_THREADS sets the
 # sign-off's cores, which share the machine with the builds.
 
 SIGNOFF_OUT     := build/signoff
 SIGNOFF_THREADS ?= $(THREADS)
-SIGNOFF_PART     = rm -f $(SIGNOFF_OUT)/$(1).summary && bash signoff/run_all.sh $(SIGNOFF_OUT) $(SIGNOFF_THREADS) $(1)
+
+# A part's summary is written whatever its result, so that the top's part
+# can follow the engine's: the top's sign-off reads the engine's run of
+# the same release (its levels check) and must not start before that run
+# has ended. The part's own target then fails unless every step passed; a
+# part that ends without a summary fails too.
+SIGNOFF_PART     = rm -f $(SIGNOFF_OUT)/$(1).summary && { bash signoff/run_all.sh $(SIGNOFF_OUT) $(SIGNOFF_THREADS) $(1) || true; }
+SIGNOFF_VERDICT  = grep -q ', 0 failed$$' $(SIGNOFF_OUT)/$(1).summary
 
 signoff: signoff-engine signoff-top signoff-engine-eco signoff-top-eco
 	cat $(foreach part,engine top engine_eco top_eco,$(SIGNOFF_OUT)/$(part).summary)
 
-signoff-engine: engine
+.PHONY: signoff-part-engine signoff-part-top signoff-part-engine-eco signoff-part-top-eco
+
+signoff-part-engine: engine
 	$(call SIGNOFF_PART,engine)
 
-signoff-top: top
+signoff-part-top: top signoff-part-engine
 	$(call SIGNOFF_PART,top)
 
-signoff-engine-eco: eco-engine
+signoff-part-engine-eco: eco-engine
 	$(call SIGNOFF_PART,engine_eco)
 
-signoff-top-eco: eco-top
+signoff-part-top-eco: eco-top signoff-part-engine-eco
 	$(call SIGNOFF_PART,top_eco)
+
+signoff-engine: signoff-part-engine
+	$(call SIGNOFF_VERDICT,engine)
+
+signoff-top: signoff-part-top
+	$(call SIGNOFF_VERDICT,top)
+
+signoff-engine-eco: signoff-part-engine-eco
+	$(call SIGNOFF_VERDICT,engine_eco)
+
+signoff-top-eco: signoff-part-top-eco
+	$(call SIGNOFF_VERDICT,top_eco)
 
 clean:
 	rm -rf build/pair_engine build/associator build/bench build/ci build/signoff build/handoff
