@@ -49,3 +49,6 @@ release_1_eco_signoff_3,pair_engine,6_final,-0.879,-7.345,0.043,,0,206999,2ccd2f
 release_1_eco_signoff_4,pair_engine,6_final,0.538,0.000,0.043,,0,207089,7964816,2026-12-27
 release_1_top_eco_signoff_2,associator,6_final,0.233,0.000,0.030,,0,4055324,7964816,2026-12-27
 release_1_top_eco_signoff_3,associator,6_final,0.233,0.000,0.030,,0,4055324,7964816,2026-12-27
+release_2_engine,pair_engine,6_final,0.628,0.000,0.047,427,0,203225,f26279f,2026-12-27
+release_2_top,associator,6_final,0.054,0.000,0.021,0,0,4055324,f26279f,2026-12-27
+release_2_eco_stage,pair_engine,7_eco,1.056,0.000,0.031,2544,0,206079,f26279f,2026-12-27
