@@ -124,7 +124,7 @@ ECO stage                    14:54:41     396 changed register inputs,
                                           antenna nets
 Repair round                 15:25:47     268 nets; 14 passes to 0
                                           violations; 72 antenna nets
-Second repair round          stopped      stopped at 15:30, 2 minutes
+Second repair round          stopped      stopped at 15:28, 2 minutes
                                           after its start
 ============================ ============ ================================
 
@@ -138,7 +138,7 @@ it.
 5. State of the run
 ===================
 
-Make was stopped by the end of the working session at 15:30, in the
+Make was stopped by hand at the end of the working session at 15:28, in the
 second repair round of the ECO, so that stage is built again when make
 continues. Built and kept in the folder: both frozen levels with their
 views, the ECO's synthesis, its ECO stage and its first repair round.
