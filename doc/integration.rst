@@ -63,10 +63,17 @@ met5 straps within its own share.
 ===========================
 
 ``core_clk`` (80 MHz) and ``ring_clk`` (20 MHz) are asynchronous to each
-other. Both must run while their resets are asserted, for at least four
-cycles of their own clock. The resets are asserted asynchronously and
-released through synchronizers inside the block, so the chip may release
-them at any time. In shift mode ``scan_en`` and ``test_mode`` are high
+other. Both must run while the resets are asserted. ``ring_rst_n`` must
+last at least four ring cycles. ``core_rst_n`` must last at least four core
+cycles and two ring cycles (eight core cycles at the rated clocks), because
+the ring domain can still act on an exchange request for two ring edges
+after the core reset has withdrawn it. At power-up both resets must be
+asserted, the ring reset no later than the release of the core reset. The
+resets are asserted asynchronously and released through synchronizers
+inside the block, so the chip may release them at any time. After a core
+reset each hit stream discards its words up to and including the first
+window end, so a sender that starts at the beginning of a window can send
+one marker first to keep that window. In shift mode ``scan_en`` and ``test_mode`` are high
 and both clocks run at 50 ns. ``test_mode`` also makes the reset ports act
 directly on the registers.
 

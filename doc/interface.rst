@@ -214,6 +214,14 @@ of missing hits read as zero. A marker ends the window whatever its
 ``window_end`` bit says. A hit with ``window_end`` set is filed and then
 ends the window.
 
+After a core reset each stream discards every word that it accepts up to and
+including the first word that ends a window (a marker, or a hit with
+``window_end`` set). These words are neither filed nor counted, and the next
+word starts a window. A stream therefore loses at most one window at each
+core reset, which is the rest of a window that the reset cut, or the whole
+first window when the sender starts at a window's beginning. Such a sender
+can send one marker first, with any tag, to keep its first window.
+
 Two windows are shown in the table below. The first, with tag 0xA7, holds
 five hits and needs no marker. The second, with tag 0x3C, holds two hits and
 ends with a marker.
@@ -238,13 +246,17 @@ Hit Associator specification, section 2.4.
 3.4 Ready
 ---------
 
-``hit_ready[k]`` is low while the core reset is active, and hits are
-accepted from the third ``core_clk`` cycle after ``core_rst_n`` rises at the
-latest. Outside reset, ``hit_ready[k]`` falls only when the stream's
-current window has ended and its next window slot still holds an earlier
-window. It rises in the cycle after that slot is freed. While
-``dispatch_enable`` is 0 the streams stop once all four slots of a stream
-are full.
+``hit_ready[k]`` is low while the core reset is active. It rises at the
+third rising edge of ``core_clk`` after ``core_rst_n`` rises, so the first
+word can be accepted at the fourth.
+
+Outside reset, ``hit_ready[k]`` stays high for one cycle after the word that
+ends a window is accepted. It then falls if the stream's next slot still
+holds an earlier window, and a word accepted in that cycle waits in the
+input register until the slot is freed. It rises in the cycle after that
+slot is freed. While ``dispatch_enable`` is 0 the streams stop once all four
+slots of a stream are full and the first word of a fifth window has been
+taken.
 
 4. Point output
 ===============
@@ -300,7 +312,8 @@ long. A write to a read-only address is ignored, and frames for other
 addresses pass unchanged.
 
 A run of frame bytes shorter or longer than five is a framing error. It
-changes no register and is counted once in ``ring_status``. Its bytes pass
+changes no register and is counted once in ``ring_status`` when the run
+ends. Its bytes pass
 unchanged, with one exception. Because bytes leave before the length of the
 run is known, the data bytes of a malformed read of one of the node's
 addresses can already have been replaced, and their values are undefined.
@@ -375,8 +388,9 @@ from the same layer window.
 The status fields are given in the table below. Every counter saturates at
 255. The stream and group counters are kept in the core and cleared only by
 ``core_rst_n``. A ring read of them returns the last copy taken in an
-exchange. The framing counter is kept in the ring domain and cleared by
-``ring_rst_n``.
+exchange. Outside a core reset, a read returns counts at most 0.8 us (two
+exchanges) old. The framing counter is kept in the ring domain and cleared
+by ``ring_rst_n``.
 
 ================ ======== ================================================
 Register         Bits     Count
@@ -395,20 +409,31 @@ ring_status      [7:0]    Framing errors
 ----------
 
 The behaviour of the ports during each reset is given in the table below.
-Both clocks must run during a reset, and each reset must last at least four
-cycles of its own clock.
+Both clocks must run during a reset. ``ring_rst_n`` must last at least four
+ring cycles. ``core_rst_n`` must last at least four core cycles and two ring
+cycles (eight core cycles at the rated clocks), because the ring domain can
+still act on an exchange request for two ring edges after the core reset has
+withdrawn it. At power-up both resets must be asserted, the ring reset no
+later than the release of the core reset.
 
 ============== ===================================== =====================================
 Reset          Ports while asserted                  After release
 ============== ===================================== =====================================
 core_rst_n     ``hit_ready`` and ``point_valid``     Hits are accepted as given in
-               low. The ring forwards frames, ring   section 3.4. Dispatch starts after
-               registers keep their values and       the first completed exchange, which
-               reads return the last status copy.    brings the cuts into the core.
-ring_rst_n     ``ring_out_frame`` and                The defaults reach the core in the
-               ``ring_out_data`` low, no frame is    first exchange after the release,
-               forwarded. The core keeps its cuts    which also refreshes the status
-               and goes on working.                  copies.
+               low. The ring forwards frames, ring   section 3.4, and each stream
+               registers keep their values and       discards its words up to and
+               reads return the last status copy.    including the first window end
+                                                     (section 3.3). Dispatch starts
+                                                     after the first completed exchange,
+                                                     which brings the cuts into the core.
+ring_rst_n     ``ring_out_frame`` and                The node takes its first byte at the
+               ``ring_out_data`` low, no frame is    third rising edge of ``ring_clk``
+               forwarded and no exchange is          after ``ring_rst_n`` rises. Bytes
+               completed. The core keeps its cuts    that arrive before it are lost, not
+               and goes on working.                  forwarded. The defaults reach the
+                                                     core in the first exchange after
+                                                     the release, which also refreshes
+                                                     the status copies.
 ============== ===================================== =====================================
 
 While ``test_mode`` is high the reset synchronizers are bypassed and the
@@ -459,7 +484,8 @@ Ring write and ring reset       A write arriving while ``ring_rst_n`` is asserte
                                 and a write completed just before it is overwritten by the
                                 defaults. The tail of a frame still arriving at the release
                                 is a short run and counts as a framing error.
-Ring reset and exchange         The core takes either the whole previous copy again or a
+Ring reset and exchange         No exchange completes while ``ring_rst_n`` is asserted.
+                                The core takes either the whole previous copy again or a
                                 whole new copy, never a mix of old values and defaults.
 Core reset and exchange         The core abandons the exchange and waits for ``ack`` low
                                 before it starts again. The ring registers are unchanged
@@ -472,6 +498,9 @@ dispatch_enable cleared         A layer window already dispatched is completed. 
                                 layer window is dispatched until the bit is set again.
 Core reset and traffic          Filed hits and points not yet accepted are discarded.
                                 ``point_valid`` can fall without a handshake only here.
+                                After the release each stream discards its words up to
+                                and including the first window end, so no hit of a
+                                window that the reset cut is paired.
 =============================== ==========================================================
 
 8. Pair engine ports

@@ -172,13 +172,23 @@ missing hits read as zero. A marker always ends the window, whatever its
 ``window_end`` bit says. A hit with ``window_end`` set ends the window after
 it has been filed.
 
+A stream cannot tell whether the first word after a core reset starts a
+window. After a core reset it therefore discards every word up to and
+including the first word that ends a window (a marker, or a hit with
+``window_end`` set), and the next word starts a window. The discarded words
+are neither filed nor counted, so a stream loses at most one window at each
+core reset. A sender that starts at the beginning of a window can send one
+marker first, which is discarded in place of the window.
+
 2.4 Filing and drops
 --------------------
 
 Each stream owns four window slots in its bank, used in turn. A slot holds
 16 lists of up to N hits, one for each sector and layer. The word address
 is ``{slot[1:0], sector[1:0], layer[1:0], hit[2:0]}``, and the bank stores
-the hit word unchanged.
+the hit word unchanged. The hits of a list are stored in the order in which
+they are filed, the first at hit index 0. Hit ``i`` of sections 3.2 and 4 is
+the hit at index ``i``.
 
 A hit is dropped, and counted in the stream's status (section 9.4), in
 these cases:
@@ -198,12 +208,19 @@ at the end of the window. An empty list ends when a higher list begins.
 2.5 Ready
 ---------
 
-``hit_ready[k]`` is low while the core reset is active. Outside reset it
-falls only when the stream's current window has ended and its next slot
-still holds an earlier window. It rises again in the cycle after that slot
-is freed. After a core reset, ``hit_ready`` rises at the third rising edge
-of ``core_clk`` after ``core_rst_n`` rises (two synchronizer stages, then the
-ready register), so the first word can be accepted at the fourth.
+``hit_ready[k]`` is low while the core reset is active. After a core
+reset, ``hit_ready`` rises at the third rising edge of ``core_clk`` after
+``core_rst_n`` rises (two synchronizer stages, then the ready register), so
+the first word can be accepted at the fourth. With ``test_mode`` high,
+``hit_ready`` rises at the first rising edge of ``core_clk`` after
+``core_rst_n`` rises. The words up to the first window end are then
+discarded, as given in section 2.3.
+
+Outside reset, ``hit_ready[k]`` stays high for one cycle after the word that
+ends a window is accepted. It then falls if the stream's next slot still
+holds an earlier window, and a word accepted in that cycle waits in the
+input register until the slot is freed. ``hit_ready[k]`` rises again in the
+cycle after that slot is freed.
 
 3. Window pairing and dispatch
 ==============================
@@ -222,8 +239,10 @@ once both tags are known, which may be before either window has ended.
   incremented. Tag ``a`` is older than tag ``b`` when ``(b - a) mod 256`` is
   from 1 to 127. At exactly 128 the phi window counts as the older one.
 
-This realigns the two streams after a lost window end or after a core
-reset that caught them in different windows.
+This realigns the two streams after a lost window end. After a core reset
+each stream has discarded the rest of the window that the reset cut
+(section 2.3), so both restart at whole windows, and pairing by tag
+discards the older ones until the tags agree.
 
 3.2 Layer window dispatch
 -------------------------
@@ -235,7 +254,9 @@ dispatches an index once both of its lists have ended. When all 16 indices
 have been taken and both windows have ended, both slots are freed.
 
 Dispatch also waits for the first cut copy after a core reset (section 8)
-and for the dispatch enable of the control register.
+and for the dispatch enable of the control register. Pairing and discards
+go on while dispatch waits, but no slot of a paired window is freed, even
+one with no layer window to dispatch.
 
 A dispatched layer window is read from both banks in parallel. Read cycle
 ``i`` reads word ``i`` of the phi list and word ``i`` of the z list, for
@@ -471,7 +492,9 @@ take a layer window every 1.5 cycles. The output carries one point per
 cycle, so with layer windows of two points on average the output sets the
 rate at one layer window every 2 cycles. The bench reports the measured
 figure as ``FIGURE window_cycles``, the cycles per layer window over the
-steady part of the sustained workload. The limit is 2.0.
+steady part of the sustained workload. The limit is 2.0. It is measured
+with exactly two points in every layer window. With one to three points,
+two on average, the output is busy in at least 98% of the cycles.
 
 6.2 Latency
 -----------
@@ -532,28 +555,43 @@ The two clocks are asynchronous. In shift mode both run at 50 ns.
 asynchronously and released through a two-flop synchronizer of its own
 domain. The clocks must run during reset.
 
-================ ============== ==========================================
-Reset            Minimum        What it clears
-================ ============== ==========================================
-core_rst_n       4 core cycles  Windows, slots, dispatch, engines, merger,
-                                status counters, the core's cut copy and
-                                the core side of the exchange
-ring_rst_n       4 ring cycles  Ring node, cut and control registers,
-                                framing counter, ring side of the exchange
-================ ============== ==========================================
+================ ================ ========================================
+Reset            Minimum          What it clears
+================ ================ ========================================
+core_rst_n       4 core cycles    Windows, slots, dispatch, engines,
+                 and 2 ring       merger, status counters, the core's cut
+                 cycles (8 core   copy and the core side of the exchange
+                 cycles at the
+                 rated clocks)
+ring_rst_n       4 ring cycles    Ring node, cut and control registers,
+                                  framing counter, ring side of the
+                                  exchange
+================ ================ ========================================
 
-The minimum covers the two synchronizer stages and one more cycle for the
-synchronous reset of the ring registers (section 8.2).
+Each minimum covers the two synchronizer stages of its own domain. The ring
+reset needs one more cycle for the synchronous reset of the ring registers
+(section 8.2). The core reset withdraws ``req``, but the ring domain can
+still act on that request for up to two ring edges after ``req`` fell. The
+core reset must therefore also last two ring cycles, so that the core
+reloads its status holding register only after the ring domain has stopped
+sampling it.
+
+At power-up both resets must be asserted, the ring reset no later than the
+release of the core reset. No exchange completes while ``ring_rst_n`` is
+asserted, so the first cut copy after a power-up holds the defaults.
 
 While ``core_rst_n`` is active, ``hit_ready`` and ``point_valid`` are low
 and ring reads return the last status copy. The ring registers keep their
-values. After the reset, hits are accepted at once and dispatch waits for
-the first completed exchange, which brings the cuts into the core.
+values. After the reset, each stream discards the rest of the window that
+the reset cut (section 2.3), and dispatch waits for the first completed
+exchange, which brings the cuts into the core.
 
 While ``ring_rst_n`` is active, the ring node forwards no frame
 (``ring_out_frame`` and ``ring_out_data`` are low) and its registers return
 to their defaults. The core keeps its cut copy and goes on working until
-the first exchange after the ring reset brings the defaults.
+the first exchange after the ring reset brings the defaults. The node takes
+its first byte at the third rising edge of ``ring_clk`` after ``ring_rst_n``
+rises. Bytes that arrive before it are lost, not forwarded.
 
 7.3 Modes
 ---------
@@ -600,9 +638,21 @@ synchronously, by ``ring_rst_n`` through a two-flop synchronizer with no
 asynchronous clear. The cut holding register has no reset. A ring reset
 therefore takes effect at a ring clock edge, so the holding register takes
 either a whole old copy or nothing, never a mix of old values and defaults.
-A ring reset can only lower ``ack``. The core copies when ``ack`` rises, so
-the reset never causes a copy, and the next exchange after the reset brings
-the defaults.
+
+The synchronizer keeps its old value for two ring edges after ``ring_rst_n``
+falls, and at power-up that value is arbitrary. The exchange load is
+therefore also gated by the ring reset as released by ``u_ring_reset``,
+which is asserted asynchronously. From the first instant of a ring reset no
+exchange loads the holding register or raises ``ack``. A ring reset can only
+lower ``ack``. The core copies when ``ack`` rises, so the reset never causes
+a copy, and the next exchange after the reset brings the defaults.
+
+A core reset withdraws ``req`` while the ring's synchronizer may still carry
+it. The ring domain can then load its status copy from the core's status
+holding register for up to two ring edges after ``req`` fell. The core
+reloads that register four core edges after its reset is released at the
+earliest, and the minimum core reset of two ring cycles (section 7.2) keeps
+the reload clear of those edges.
 
 9. Configuration ring
 =====================
@@ -669,7 +719,8 @@ section 4.9.
 
 The control register has one field, ``dispatch_enable`` in bit 0 (reset
 1). While it is 0, no layer window is dispatched, and the streams stop
-once all slots are full.
+once all four slots of a stream are full and the first word of a fifth
+window has been taken.
 
 The engines receive ``cut_time[6l+5:6l]``, ``cut_amplitude[8l+7:8l]`` and
 ``cut_spare[8l+7:8l]`` for layer ``l``, with ``time_offset`` in

@@ -119,7 +119,7 @@ reason = "exchange acknowledge into the core domain"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_sync.stream_status_hold", "u_sync.group_status_hold"]
-reason = "status holding register, loaded before req rises and read by the ring only after it sees req"
+reason = "status holding register, loaded before req rises and read by the ring only after it sees req; a core reset lasts at least two ring cycles, so the reload after it comes after the ring's last sample for a withdrawn req"
 
 [[crossing]]
 scheme = "qualified"
