@@ -44,8 +44,8 @@ module config_ring
   // Synchronous reset
   // ==========================================================================
 
-  // Cut, control and ack registers take the ring reset at a clock edge. A
-  // reset then never leaves the cut holding register half loaded.
+  // Cut, control and ack registers take the ring reset at a clock edge. The
+  // holding register then never takes a mix of old values and defaults.
   logic sync_reset_n;
 
   bit_sync u_reset_sync (
@@ -221,7 +221,11 @@ module config_ring
     .q   (req_sync)
   );
 
-  assign exchange_load = sync_reset_n && req_sync && !ack;
+  // ring_reset_n also gates the load, because u_reset_sync has no clear and
+  // keeps its power-up value for two edges after ring_rst_n falls. A fall of
+  // the enable passes the gate's latch only while ring_clk is low, and then
+  // removes the next pulse whole.
+  assign exchange_load = ring_reset_n && sync_reset_n && req_sync && !ack;
 
   always_ff @(posedge ring_clk) begin
     if (!sync_reset_n) ack <= 1'b0;

@@ -49,11 +49,12 @@ module window_builder
   logic        head_valid;
   logic [31:0] head_data;
   logic        head_taken;
+  logic        head_discarded;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n)                 head_valid <= 1'b0;
-    else if (hit_valid && hit_ready) head_valid <= 1'b1;
-    else if (head_taken)             head_valid <= 1'b0;
+    if (!core_rst_n)                       head_valid <= 1'b0;
+    else if (hit_valid && hit_ready)       head_valid <= 1'b1;
+    else if (head_taken || head_discarded) head_valid <= 1'b0;
   end
 
   always_ff @(posedge core_clk) begin
@@ -85,6 +86,18 @@ module window_builder
   assign list_end   = head_data[HIT_LIST_END_BIT];
   assign window_end = head_data[HIT_WINDOW_END_BIT];
 
+  // Every word up to and including the first window end after a core reset
+  // is dropped. The reset can cut a window short, and its remnant would be
+  // filed under a wrong tag.
+  logic discarding;
+
+  assign head_discarded = head_valid && discarding;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n)                                      discarding <= 1'b1;
+    else if (head_discarded && (is_marker || window_end)) discarding <= 1'b0;
+  end
+
   // List state seen by the head word, cleared for a new window
   logic                  opening;
   logic [3:0]            base_list;
@@ -92,7 +105,7 @@ module window_builder
   logic                  base_ended;
   logic [2:0]            base_hits;
 
-  assign head_taken = head_valid && (window_open || !slot_busy[write_slot]);
+  assign head_taken = head_valid && !discarding && (window_open || !slot_busy[write_slot]);
   assign opening    = head_taken && !window_open;
   assign base_list  = window_open ? current_list  : 4'd0;
   assign base_count = window_open ? current_count : '0;
