@@ -634,19 +634,23 @@ reaches the core within two exchanges.
 8.2 Reset inside an exchange
 ----------------------------
 
-The cut, control and ``ack`` registers of the ring domain are reset
-synchronously, by ``ring_rst_n`` through a two-flop synchronizer with no
-asynchronous clear. The cut holding register has no reset. A ring reset
-therefore takes effect at a ring clock edge, so the holding register takes
-either a whole old copy or nothing, never a mix of old values and defaults.
+The cut and control registers of the ring domain are reset synchronously,
+by ``ring_rst_n`` through a two-flop synchronizer with no asynchronous
+clear. The cut holding register has no reset. A ring reset therefore takes
+effect at a ring clock edge, so the holding register takes either a whole
+old copy or nothing, never a mix of old values and defaults.
 
 The synchronizer keeps its old value for two ring edges after ``ring_rst_n``
 falls, and at power-up that value is arbitrary. The exchange load is
 therefore also gated by the ring reset as released by ``u_ring_reset``,
-which is asserted asynchronously. From the first instant of a ring reset no
-exchange loads the holding register or raises ``ack``. A ring reset can only
-lower ``ack``. The core copies when ``ack`` rises, so the reset never causes
-a copy, and the next exchange after the reset brings the defaults.
+which is asserted asynchronously, and that reset also clears ``ack`` at
+once. From the first instant of a ring reset no exchange loads the holding
+register or raises ``ack``. A reset that falls within the setup and hold
+window of a loading edge can leave the holding register partly loaded, but
+``ack`` is then held low, so the core never copies that register and the
+next exchange loads it whole. A ring reset can only lower ``ack``. The core
+copies when ``ack`` rises, so the reset never causes a copy, and the next
+exchange after the reset brings the defaults.
 
 A core reset withdraws ``req`` while the ring's synchronizer may still carry
 it. The ring domain can then load its status copy from the core's status

@@ -44,7 +44,7 @@ module config_ring
   // Synchronous reset
   // ==========================================================================
 
-  // Cut, control and ack registers take the ring reset at a clock edge. The
+  // Cut and control registers take the ring reset at a clock edge. The
   // holding register then never takes a mix of old values and defaults.
   logic sync_reset_n;
 
@@ -227,8 +227,12 @@ module config_ring
   // removes the next pulse whole.
   assign exchange_load = ring_reset_n && sync_reset_n && req_sync && !ack;
 
-  always_ff @(posedge ring_clk) begin
-    if (!sync_reset_n) ack <= 1'b0;
+  // ack is also cleared at once by ring_reset_n. A reset that falls at the
+  // edge of a load can leave the holding register partly loaded, and ack
+  // must then stay low so that the core never copies it.
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+    if (!ring_reset_n)      ack <= 1'b0;
+    else if (!sync_reset_n) ack <= 1'b0;
     else if (exchange_load) ack <= 1'b1;
     else if (!req_sync)     ack <= 1'b0;
   end
