@@ -20,6 +20,11 @@ module associator_tb;
   localparam int     READY_EDGE     = 3;
   localparam int     LATENCY_LIMIT  = 36;
 
+  // Both resets from written cuts
+  localparam int          HELD_PHASES      = 24;
+  localparam int          RING_HOLD_CYCLES = 30;
+  localparam logic [31:0] WIDE_CUT         = 32'h0000_FF3F;
+
   string  test_name;
   int     seed;
   real    core_period_ns;
@@ -109,6 +114,7 @@ module associator_tb;
   logic [31:0] control_register;
   cut_set      versions [$];
   int          ring_reset_version = 0;
+  bit          floor_at_ring_reset = 0;
 
   function automatic void push_version(input longint done_ns);
     cut_set version;
@@ -280,6 +286,7 @@ module associator_tb;
       if (run_length > 0) run_uncertain = 1;
       push_version(64'h0FFF_FFFF_FFFF_FFFF);
       ring_reset_version = versions.size() - 1;
+      if (floor_at_ring_reset) raise_floors();
     end
     if (!low && ring_was_low) begin
       versions[ring_reset_version].done_ns = $time + 150;
@@ -393,6 +400,11 @@ module associator_tb;
   longint      rise_cycle [STREAMS];
   bit          point_held = 0;
   logic [47:0] point_held_data;
+  bit          keep_senders = 0;
+  bit          ring_in_core_reset = 0;
+  bit          no_points_in_ring_reset = 0;
+  int          ring_reset_points = 0;
+  logic [47:0] ring_reset_point;
 
   stream_filer filer [STREAMS];
   filed_window pending_windows [STREAMS][$];
@@ -406,6 +418,13 @@ module associator_tb;
   int          nominal_counts [GROUPS][$];
   int          progress [GROUPS];
   longint      completion_cycles [$];
+
+  // A core release that a ring reset overlapped takes its first cuts from after that reset
+  function automatic void raise_floors();
+    for (int g = 0; g < GROUPS; g++)
+      if (group_floor[g] < ring_reset_version) group_floor[g] = ring_reset_version;
+    floor_at_ring_reset = 0;
+  endfunction
 
   function automatic void reset_scoreboard();
     for (int k = 0; k < STREAMS; k++) begin
@@ -485,6 +504,10 @@ module associator_tb;
   function automatic void record_point(input logic [47:0] point);
     int group;
     group = int'(point[39:38]);
+    if (no_points_in_ring_reset && !ring_rst_n) begin
+      if (ring_reset_points == 0) ring_reset_point = point;
+      ring_reset_points++;
+    end
     received[group].push_back(point);
     received_cycle[group].push_back(cycle);
     last_point_cycle = cycle;
@@ -498,6 +521,7 @@ module associator_tb;
   always @(posedge core_clk) begin
     cycle++;
     core_low_history = {core_low_history[1:0], !core_rst_n};
+    if (!core_rst_n && !ring_rst_n) ring_in_core_reset = 1;
 
     // Outputs held low in core reset
     if (core_low_history == 3'b111) begin
@@ -547,15 +571,21 @@ module associator_tb;
     if (!core_rst_n && core_was_high) begin
       if (core_armed) void'(check_all(0, "core reset"));
       reset_scoreboard();
-      for (int k = 0; k < STREAMS; k++) begin
-        send_queue[k].delete();
-        stream_valid[k] = 0;
-      end
+      if (!keep_senders)
+        for (int k = 0; k < STREAMS; k++) begin
+          send_queue[k].delete();
+          stream_valid[k] = 0;
+        end
     end
     if (core_rst_n && !core_was_high) begin
       release_cycle = cycle;
       for (int k = 0; k < STREAMS; k++) first_accept_cycle[k] = 0;
       for (int g = 0; g < GROUPS; g++) group_floor[g] = settled_version($time);
+      if (ring_in_core_reset || !ring_rst_n) begin
+        if (ring_rst_n || ring_was_low) raise_floors();
+        else floor_at_ring_reset = 1;
+      end
+      ring_in_core_reset = 0;
       core_armed = 1;
     end
     core_was_high = core_rst_n;
@@ -849,6 +879,16 @@ module associator_tb;
     queue_words(stream, words);
   endfunction
 
+  // A marker of any tag ahead of a window keeps that window through the discard after a core reset
+  function automatic void lead_markers(input int group);
+    send_queue[2 * group].push_back(marker_word(next_tag[group] - 8'd1));
+    send_queue[2 * group + 1].push_back(marker_word(next_tag[group] - 8'd1));
+  endfunction
+
+  function automatic void lead_all_markers();
+    for (int g = 0; g < GROUPS; g++) lead_markers(g);
+  endfunction
+
   task automatic expect_model(input bit condition, input string what);
     if (!condition) fail($sformatf("bench model: %s", what));
   endtask
@@ -936,6 +976,13 @@ module associator_tb;
     for (int layer = 0; layer < LAYERS; layer++) ring_write(layer, random_cut());
   endtask
 
+  // Minimum core reset, the longer of four core cycles and two ring cycles
+  function automatic int core_reset_cycles();
+    int cycles;
+    cycles = int'($ceil(2.0 * RING_PERIOD_NS / core_period_ns));
+    return cycles > 4 ? cycles : 4;
+  endfunction
+
   // Reset pins change on falling edges, so that every rising edge samples them cleanly
   task automatic core_reset(input int cycles);
     @(negedge core_clk);
@@ -953,7 +1000,11 @@ module associator_tb;
     ring_rst_n = 1;
     @(negedge core_clk);
     core_rst_n = 1;
+    lead_all_markers();
     wait_ns(SETTLE_NS);
+
+    // The markers wait for ready after the release, which is no stall of the tests
+    foreach (stall_cycles[k]) stall_cycles[k] = 0;
     @(negedge core_clk);
   endtask
 
@@ -1106,12 +1157,15 @@ module associator_tb;
         fail($sformatf("back to back: stream %0d was stalled for %0d cycles", k, stall_cycles[k]));
   endtask
 
-  // Core reset in traffic, first access after it, realignment, status held in reset
+  // Windows cut by a core reset, core reset in traffic, first access after it, realignment, status held in
+  // reset
   task automatic test_core_reset();
     logic [31:0] value;
     logic [31:0] held_copy;
     bit known;
     window_plan plan;
+
+    test_cut_windows();
 
     // Mid-traffic at the minimum length, with words waiting for the first cycle after it
     for (int window = 0; window < 6; window++)
@@ -1119,8 +1173,13 @@ module associator_tb;
     wait_core(450);
     @(negedge core_clk);
     core_rst_n = 0;
-    wait_core(3);
-    for (int g = 0; g < GROUPS; g++) send_window(g, paired_plan());
+    wait_core(core_reset_cycles() - 1);
+
+    // Groups 0 and 1 keep their window behind a marker, groups 2 and 3 lose it to the discard
+    for (int g = 0; g < GROUPS; g++) begin
+      if (g < 2) lead_markers(g);
+      send_window(g, paired_plan());
+    end
     @(posedge core_clk);
     @(negedge core_clk);
     core_rst_n = 1;
@@ -1143,7 +1202,9 @@ module associator_tb;
       end
     end
     drain_and_check("realignment, before the reset");
-    core_reset(4);
+    core_reset(core_reset_cycles());
+    lead_markers(0);
+    lead_markers(3);
     @(negedge core_clk);
     for (int window = 4; window < 7; window++) begin
       plan = paired_plan();
@@ -1181,10 +1242,150 @@ module associator_tb;
                        value, held_copy));
       @(negedge core_clk);
       core_rst_n = 1;
+      lead_all_markers();
     end
     check_status("after long reset");
     for (int g = 0; g < GROUPS; g++) send_window(g, random_plan(50));
     drain_and_check("after long reset");
+  endtask
+
+  // ==========================================================================
+  // Windows cut by a core reset
+  // ==========================================================================
+
+  // One hit in each of lists 0 to 11. Time and amplitude depend on the list alone, so that the hits of a list
+  // pair across crossings, and the strip carries the low four tag bits to name the crossing of each hit.
+  function automatic void crossing_words(input int view, input logic [7:0] tag, ref logic [31:0] words [$]);
+    window_plan plan;
+    plan = new();
+    for (int list = 0; list < 12; list++)
+      plan.hits[view][list].push_back(hit_word({tag[3:0], 4'(list), 1'(view), 1'b0}, 20 + list, 40 + 8 * list,
+                                               list / 4, list % 4));
+    plan.serialize(view, tag, words);
+  endfunction
+
+  // Every point must carry a tag that was sent, and both of its hits must come from that crossing
+  function automatic void check_crossings(input int group, input logic [7:0] first_tag, input int tags,
+                                          input string where);
+    int          wrong;
+    int          mixed;
+    logic [47:0] wrong_point;
+    logic [47:0] mixed_point;
+    wrong = 0;
+    mixed = 0;
+    foreach (received[group][n]) begin
+      logic [47:0] point;
+      point = received[group][n];
+      if (8'(point[47:40] - first_tag) >= 8'(tags) || point[9:6] != point[43:40]) begin
+        if (wrong == 0) wrong_point = point;
+        wrong++;
+      end
+      if (point[9:6] != point[19:16]) begin
+        if (mixed == 0) mixed_point = point;
+        mixed++;
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("%s: %0d points carry a tag not sent with their hits, the first %012h has tag %02h on crossing x%1h",
+                     where, wrong, wrong_point, wrong_point[47:40], wrong_point[9:6]));
+    if (mixed > 0)
+      fail($sformatf("%s: %0d points pair hits of two crossings, the first %012h pairs phi x%1h with z x%1h", where,
+                     mixed, mixed_point, mixed_point[9:6], mixed_point[19:16]));
+  endfunction
+
+  task automatic wait_words(input int first_stream, input int first_mark, input int second_stream,
+                            input int second_mark, input string where);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while ((words_accepted[first_stream] < first_mark || words_accepted[second_stream] < second_mark) &&
+               waited < 400);
+    if (words_accepted[first_stream] != first_mark || words_accepted[second_stream] != second_mark)
+      fail($sformatf("%s: streams %0d and %0d took %0d and %0d words before the reset, expected %0d and %0d", where,
+                     first_stream, second_stream, words_accepted[first_stream], words_accepted[second_stream],
+                     first_mark, second_mark));
+  endtask
+
+  // Four core cycles of reset from a falling edge, with every sender holding its word and valid through it
+  task automatic held_core_reset();
+    keep_senders = 1;
+    core_rst_n = 0;
+    repeat (4) @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    keep_senders = 0;
+  endtask
+
+  task automatic test_cut_windows();
+    logic [31:0] words [$];
+    logic [31:0] phi_rest [$];
+    int          marks [STREAMS];
+
+    // Case A, both views of group 1 cut after hits 0 and 1 of window 4E
+    for (int view = 0; view < 2; view++) begin
+      words = {};
+      for (int window = 0; window < 5; window++) crossing_words(view, 8'h4E + 8'(window), words);
+      marks[2 + view] = words_accepted[2 + view] + 2;
+      queue_words(2 + view, words);
+    end
+    wait_words(2, marks[2], 3, marks[3], "window 4E cut in both views");
+    held_core_reset();
+    for (int g = 0; g < GROUPS; g++) if (g != 1) lead_markers(g);
+    wait_core(8);
+    for (int k = 2; k <= 3; k++)
+      if (first_accept_cycle[k] != release_cycle + 3)
+        fail($sformatf("window 4E cut in both views: stream %0d took its held hit at cycle %0d, expected %0d", k,
+                       first_accept_cycle[k], release_cycle + 3));
+    drain("window 4E cut in both views");
+    check_crossings(1, 8'h4E, 5, "window 4E cut in both views");
+    void'(check_all(1, "window 4E cut in both views"));
+    check_status("window 4E cut in both views");
+    next_tag[1] = 8'h53;
+
+    // Case B, group 2 cut with z one window ahead: z has sent window 63 and hits 0 and 1 of 64, phi hits 0 and
+    // 1 of 63. Phi sends the rest of 63 after the reset.
+    words = {};
+    for (int window = 0; window < 5; window++) crossing_words(1, 8'h63 + 8'(window), words);
+    marks[5] = words_accepted[5] + 14;
+    queue_words(5, words);
+    words = {};
+    for (int window = 0; window < 5; window++) crossing_words(0, 8'h63 + 8'(window), words);
+    marks[4] = words_accepted[4] + 2;
+    queue_words(4, words[0:1]);
+    phi_rest = words[2:$];
+    wait_words(4, marks[4], 5, marks[5], "views one window apart");
+    queue_words(4, phi_rest);
+    held_core_reset();
+    for (int g = 0; g < GROUPS; g++) if (g != 2) lead_markers(g);
+    drain("views one window apart");
+    check_crossings(2, 8'h63, 5, "views one window apart");
+    void'(check_all(1, "views one window apart"));
+    expect_model(mismatch_model[2] == 1, "phi window 64 is discarded against z window 65");
+    check_status("views one window apart");
+    next_tag[2] = 8'h68;
+
+    // A remnant that overflows list 6 and then goes back to list 1 is dropped without a count
+    for (int view = 0; view < 2; view++) begin
+      logic [31:0] hit;
+      words = {};
+      for (int n = 0; n < HITS_PER_VIEW + 4; n++) words.push_back(hit_word(random_range(0, 1023), 30, 50, 1, 2));
+      hit = hit_word(random_range(0, 1023), 30, 50, 0, 1);
+      hit[HIT_WINDOW_END_BIT] = 1;
+      words.push_back(hit);
+      crossing_words(view, 8'h20, words);
+      marks[view] = words_accepted[view] + 2;
+      queue_words(view, words);
+    end
+    wait_words(0, marks[0], 1, marks[1], "remnant with drops");
+    held_core_reset();
+    for (int g = 1; g < GROUPS; g++) lead_markers(g);
+    drain("remnant with drops");
+    check_crossings(0, 8'h20, 1, "remnant with drops");
+    void'(check_all(1, "remnant with drops"));
+    check_status("remnant with drops");
+    next_tag[0] = 8'h21;
   endtask
 
   // Overflow, order errors, lost window ends and counter saturation
@@ -1322,7 +1523,7 @@ module associator_tb;
     check_status("ring reset");
   endtask
 
-  // Both resets from a random state, then core resets across the exchange
+  // Both resets from a random state and from written cuts, then core resets across the exchange
   task automatic test_both_resets();
     for (int round = 0; round < 3; round++) begin
       int id;
@@ -1338,7 +1539,7 @@ module associator_tb;
       ring_rst_n = 0;
       fork
         begin
-          wait_core(4);
+          wait_core(core_reset_cycles());
           @(negedge core_clk);
           core_rst_n = 1;
         end
@@ -1352,17 +1553,54 @@ module associator_tb;
       ready_percent = 100;
       wait_ring(8);
       check_cuts($sformatf("both resets %0d", round));
+      lead_all_markers();
       for (int g = 0; g < GROUPS; g++) send_window(g, random_plan(60));
       drain_and_check($sformatf("both resets %0d", round));
       check_status($sformatf("both resets %0d", round));
     end
+
+    // Both resets across the exchange from written cuts, with the ring held long. No point may leave while
+    // the ring is in reset, and the first cut copy after it must hold the defaults.
+    for (int phase = 0; phase < HELD_PHASES; phase++) begin
+      string where;
+      where = $sformatf("both resets from written cuts, phase %0d", phase);
+      for (int layer = 0; layer < LAYERS; layer++) ring_write(layer, WIDE_CUT);
+      wait_ns(SETTLE_NS);
+      @(posedge ring_clk);
+      wait_ns(0.3 + phase * 17.3);
+      core_rst_n = 0;
+      ring_rst_n = 0;
+      no_points_in_ring_reset = 1;
+      ring_reset_points = 0;
+      wait_core(4);
+      @(negedge core_clk);
+      core_rst_n = 1;
+      lead_all_markers();
+      for (int g = 0; g < GROUPS; g++) send_window(g, small_plan(4));
+      wait_ring(RING_HOLD_CYCLES);
+      @(negedge ring_clk);
+      ring_rst_n = 1;
+      if (ring_reset_points > 0)
+        fail($sformatf("%s: %0d points left while ring_rst_n was asserted, the first %012h", where,
+                       ring_reset_points, ring_reset_point));
+
+      // The points wait for the first exchange after the release, which drain alone does not see coming
+      wait_ns(SETTLE_NS);
+      drain_and_check(where);
+      check_cuts(where);
+    end
+    no_points_in_ring_reset = 0;
+    check_status("both resets from written cuts");
 
     write_random_cuts();
     wait_ns(SETTLE_NS);
     for (int phase = 0; phase < 32; phase++) begin
       @(posedge ring_clk);
       wait_core((phase * 7) % 32);
-      core_reset(4);
+      core_reset(core_reset_cycles());
+
+      // Odd phases lose their windows to the discard
+      if (phase % 2 == 0) lead_all_markers();
       for (int g = 0; g < GROUPS; g++) send_window(g, small_plan(4));
       drain_and_check($sformatf("core reset at phase %0d", phase));
     end
@@ -1377,12 +1615,13 @@ module associator_tb;
     test_mode = 1;
     @(negedge ring_clk);
     ring_rst_n = 0;
-    core_reset(4);
+    core_reset(core_reset_cycles());
     wait_ring(4);
     @(negedge ring_clk);
     ring_rst_n = 1;
     wait_ring(8);
     check_cuts("test mode resets");
+    lead_all_markers();
     for (int g = 0; g < GROUPS; g++) send_window(g, random_plan(60));
     drain_and_check("test mode resets");
     test_mode = 0;

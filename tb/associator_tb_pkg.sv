@@ -243,10 +243,13 @@ package associator_tb_pkg;
     logic [7:0]  tag_bits;
     int          overflow;
     int          order;
+    bit          discarding;
 
+    // Every filer starts at a core reset, so it first discards up to a window end
     function new();
       overflow = 0;
       order = 0;
+      discarding = 1;
       start();
     endfunction
 
@@ -270,6 +273,12 @@ package associator_tb_pkg;
       filed_window finished;
       int list;
       finished = null;
+
+      // Remnant of a window cut by the reset, neither filed nor counted
+      if (discarding) begin
+        discarding = !is_marker(word) && !word[HIT_WINDOW_END_BIT];
+        return null;
+      end
 
       if (is_marker(word)) begin
         current.tag = hits < 4 ? word[7:0] : tag_bits;

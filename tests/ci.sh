@@ -49,6 +49,9 @@ step point_order   python3 flow/associator/point_order.py --check
 # Four-state simulation of the control outputs after reset
 step xprop         bash signoff/checks/xprop.sh --out $out/xprop
 
+# Power-up of both resets from set and random start states
+step power_up      bash tests/power_up.sh --out $out/power_up
+
 # Both levels build in CI's own folder, so that no routed engine is needed
 engine=$out/pair_engine
 top=$out/associator
