@@ -141,9 +141,12 @@ if {$port_tolerance ne ""} {
 # Setup is repaired up to a margin that a design may set, since the clock
 # buffers upsized above take setup from the paths that they launch: on the
 # top they took it from +0.801 to +0.004 ns (Associator Route, Run 7).
+# Setup repair removes no buffer. The incremental router merges the two
+# nets of a removed buffer, and on the top's route from scan_in[9] to
+# u_engine1 that merge stopped the repair with GRT-0703.
 set setup_margin [design_setting eco_setup_margin 0.0]
 if {[design_setting eco_setup_repair 1] && [sta::worst_slack_cmd max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_last_gasp -skip_buffer_removal
 }
 repair_timing -hold -hold_margin [design_setting eco_hold_margin 0.02] -allow_setup_violations \
   -max_buffer_percent [design_setting hold_buffer_percent 20]
