@@ -120,7 +120,7 @@ releases behave the same, cycle for cycle, so a chip that never writes the
 field sees no difference.
 
 The change is confined to the partition. The top's RTL, the engine's ports,
-its outline and its pins are unchanged. The changes by module are given in
+its outline and its pins are the frozen release's. The changes by module are given in
 the table below.
 
 ================ ==========================================================
@@ -185,6 +185,9 @@ sign-off (``signoff/associator_eco.toml`` with the release bars, commit
 the budgets of section 7 hold at all four copies of the ECO engine. Both
 ECO levels' views are built by ``make handoff-eco`` into
 ``build/handoff/pair_engine_eco`` and ``build/handoff/associator_eco``.
+These figures of the ECO release were measured before the two reset
+fixes of the top's RTL (commits 849f18e and 066dcd4). The ECO release has
+not yet been built and signed off with them.
 
 7. Partition budgets
 ====================
@@ -218,6 +221,9 @@ reports, for each copy and port group, the worst arrival at the engine's
 inputs and the required time at its outputs against these budgets. The
 data ports are judged in the functional mode and the scan ports in shift
 mode, where their paths run. On the top of run ``associator_route_11``
-every group holds at all four copies. The least margin of a data group is
-0.071 ns (``load_phi[6]`` of ``u_engine3``), and the scan groups keep 6.3
-to 8.6 ns.
+every group held at all four copies, with a least data margin of 0.071 ns
+(``load_phi[6]`` of ``u_engine3``). On the top of run ``release_3``, the
+first with the fixed reset RTL, two data ports miss their budgets:
+``core_rst_n`` of ``u_engine1`` by 0.148 ns and ``load_phi[5]`` of
+``u_engine3`` by 0.126 ns. Its scan groups hold. That top is not signed
+off.
