@@ -197,8 +197,8 @@ the three checks above, and its project checks on flat timing and the
 functional budgets. Both have to be mended by another repair round, or a
 new run of the top, before the ECO configurations are built on the
 fixed RTL. The engine's ECO was started at 02:10 beside the top's
-sign-off, at low priority, and was in its ECO stage when the session
-ended.
+sign-off, at low priority, and was stopped by hand at 04:00, 1 hour 48
+minutes into its ECO stage, so no ECO stage of this run is kept.
 
 The top's build folder is not in the state that make left. Its flow was
 run once more at 4 threads to draw the picture, and the stamps record the
