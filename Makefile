@@ -45,9 +45,12 @@ bench:
 # first round makes are sized on an estimate, and on the top's left SRAM
 # column such a net into an address pin routed to 0.369 pF, with 4.5 ns
 # of slew at ss (Associator Route, Run 6). The ECO keeps unchanged cells
-# where they are and routes only the nets it touched.
+# where they are and routes only the nets it touched. A last round then
+# repairs, on the second round's extraction and the engine's routed views,
+# what sign-off and the project's checks found left (Release 1.0, Run 4).
 ENGINE_FLOW := $(FLOW) DESIGN=pair_engine ROUTE_REPAIR=1
-TOP_FLOW    := $(FLOW) DESIGN=associator ROUTE_REPAIR=2 ROUTE_ANTENNA_ROUNDS=2
+TOP_FLOW    := $(FLOW) DESIGN=associator ROUTE_REPAIR=3 ROUTE_ANTENNA_ROUNDS=2 \
+  REPAIR_LAST_VIEWS=build/pair_engine/views
 
 engine-%:
 	$(ENGINE_FLOW) $*

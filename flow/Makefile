@@ -80,7 +80,7 @@ ifeq ($(.DEFAULT_GOAL),)
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn place cts grt route repair repair_2 eco fill final gds views ci image route_image pictures grt_pictures handoff_sdc clean-design
+.PHONY: FORCE synth floorplan pdn place cts grt route repair repair_2 repair_3 eco fill final gds views ci image route_image pictures grt_pictures handoff_sdc clean-design
 
 $(BUILD_DIR) $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR) $(VIEW_DIR):
 	mkdir -p $@
@@ -152,22 +152,43 @@ $(eval $(call stage_rule,5_4_repair,$(BUILD_DIR)/5_3_route.odb,$(FLOW_DIR)/scrip
 # that the first round made were sized on an estimate.
 REPAIR_SPEFS := $(BUILD_DIR)/5_4_repair.ss.spef $(BUILD_DIR)/5_4_repair.tt.spef $(BUILD_DIR)/5_4_repair.ff.spef
 $(eval $(call stage_rule,5_4_repair_2,$(BUILD_DIR)/5_4_repair.odb,$(FLOW_DIR)/scripts/repair.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(REPAIR_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+# A last round (repair_last.tcl) reads the second round's extraction, with
+# the SDC read after it and, where REPAIR_LAST_VIEWS names a folder, the
+# routed views of the blocks in place of those in ENGINE_VIEWS, as sign-off
+# reads them. Its changed nets take the antenna rounds in a stage of their
+# own (antenna.tcl), and the nets that either stage's route left in
+# violation are routed anew in a third (route_clean.tcl).
+REPAIR_2_SPEFS := $(BUILD_DIR)/5_4_repair_2.ss.spef $(BUILD_DIR)/5_4_repair_2.tt.spef $(BUILD_DIR)/5_4_repair_2.ff.spef
+$(eval $(call extract_rule,5_4_repair_2))
+REPAIR_LAST_VIEWS ?=
+last_views = $(if $(REPAIR_LAST_VIEWS),$(subst $(ENGINE_VIEWS)/,$(REPAIR_LAST_VIEWS)/,$(1)),$(1))
+LAST_LIBS := $(sort $(call last_views,$(MACRO_SLOW_LIBS) $(MACRO_FAST_LIBS) $(MACRO_TT_LIBS)))
+LAST_ENV  := MACRO_SLOW_LIBS="$(call last_views,$(MACRO_SLOW_LIBS))" MACRO_FAST_LIBS="$(call last_views,$(MACRO_FAST_LIBS))" \
+  MACRO_TT_LIBS="$(call last_views,$(MACRO_TT_LIBS))"
+$(eval $(call stage_rule,5_4_repair_3,$(BUILD_DIR)/5_4_repair_2.odb,$(FLOW_DIR)/scripts/repair_last.tcl,$(LAST_ENV) $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(DESIGN_DIR)/repair_last.tcl $(REPAIR_2_SPEFS) $(LAST_LIBS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) LAST_LIBS=$(LAST_LIBS)))
+$(STAMP_DIR)/5_4_repair_3: $(REPAIR_2_SPEFS)
+$(eval $(call stage_rule,5_4_antenna,$(BUILD_DIR)/5_4_repair_3.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
+# Nets that either route left in violation are routed anew (route_clean.tcl)
+CLEAN_REPORTS := $(REPORT_DIR)/5_4_repair_3_drc.rpt $(REPORT_DIR)/5_4_antenna_drc.rpt
+$(eval $(call stage_rule,5_4_clean,$(BUILD_DIR)/5_4_antenna.odb,$(FLOW_DIR)/scripts/route_clean.tcl,CLEAN_REPORTS="$(CLEAN_REPORTS)" $(ROUTE_RUN),$(TIMING_INPUTS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+
 # ROUTE_REPAIR=0 fills the routed database as it stands, 1 after one ECO
-# round and 2 after two
+# round, 2 after two and 3 after the last round, its antenna stage and the
+# nets routed anew
 ROUTE_REPAIR ?= 1
-FILL_INPUT   := $(BUILD_DIR)/$(if $(filter 2,$(ROUTE_REPAIR)),5_4_repair_2,$(if $(filter 1,$(ROUTE_REPAIR)),5_4_repair,5_3_route)).odb
+FILL_INPUT   := $(BUILD_DIR)/$(if $(filter 3,$(ROUTE_REPAIR)),5_4_clean,$(if $(filter 2,$(ROUTE_REPAIR)),5_4_repair_2,$(if $(filter 1,$(ROUTE_REPAIR)),5_4_repair,5_3_route))).odb
 
 # ECO on a frozen routed database
 # With ECO_BASE naming the frozen design's build folder, the build folder
 # holds the change: the patched sources' synthesis, then the ECO stage on
 # the frozen final database and its extraction, whose result is filled and
 # finished as a routed design is. ECO_STAGE=netlist copies the changed
-# logic cones into the database (eco.py), and ECO_STAGE=repair only repairs
-# what the new views of the blocks inside it break (repair.tcl).
+# logic cones into the database (eco.py), and ECO_STAGE=repair repairs
+# what the new views of the blocks inside it break (repair_last.tcl).
 ECO_BASE  ?=
 ECO_STAGE ?= netlist
 ifneq ($(ECO_BASE),)
-FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_antenna_4,7_eco).odb
+FILL_INPUT := $(BUILD_DIR)/$(if $(filter netlist,$(ECO_STAGE)),7_eco_antenna_4,7_eco_antenna).odb
 ECO_FROZEN := $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.ss.spef $(ECO_BASE)/6_final.tt.spef $(ECO_BASE)/6_final.ff.spef
 
 $(BUILD_DIR)/%_synth.json: $(BUILD_DIR)/%_synth.v
@@ -261,7 +282,11 @@ $(eval $(call stage_rule,7_eco_unfill,$(ECO_BASE)/6_final.odb,$(FLOW_DIR)/script
 $(BUILD_DIR)/7_eco_unfill.%.spef: $(ECO_BASE)/6_final.%.spef | $(BUILD_DIR)
 	ln -sfn $(CURDIR)/$< $@
 $(STAMP_DIR)/7_eco: $(UNFILL_SPEFS)
-$(eval $(call stage_rule,7_eco,$(BUILD_DIR)/7_eco_unfill.odb,$(FLOW_DIR)/scripts/repair.tcl,REPAIR_FAILING_ONLY=1 REPAIR_ALLOW_CONGESTION=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(FLOW_DIR)/scripts/antenna_procs.tcl $(UNFILL_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) REPAIR_ALLOW_CONGESTION=1 REPAIR_FAILING_ONLY=1))
+# The round is the frozen top's last round (repair_last.tcl), with the new
+# views of the blocks, which ENGINE_VIEWS names, and its antenna rounds
+# follow in a stage of their own.
+$(eval $(call stage_rule,7_eco,$(BUILD_DIR)/7_eco_unfill.odb,$(FLOW_DIR)/scripts/repair_last.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(DESIGN_DIR)/repair_last.tcl $(UNFILL_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(eval $(call stage_rule,7_eco_antenna,$(BUILD_DIR)/7_eco.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 endif
 endif
 $(eval $(call stage_rule,5_5_fill,$(FILL_INPUT),$(FLOW_DIR)/scripts/fill.tcl,$(OPENROAD_RUN),))
@@ -284,6 +309,7 @@ grt:       $(BUILD_DIR)/5_2_grt.odb
 route:     $(BUILD_DIR)/5_3_route.odb
 repair:    $(BUILD_DIR)/5_4_repair.odb
 repair_2:  $(BUILD_DIR)/5_4_repair_2.odb
+repair_3:  $(BUILD_DIR)/5_4_repair_3.odb
 fill:      $(BUILD_DIR)/5_5_fill.odb
 eco:       $(BUILD_DIR)/7_eco.odb
 final:     $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/6_final_setup.rpt
