@@ -2,19 +2,19 @@ name,figure,value
 associator,bench_idle_latency_cycles,27
 associator,bench_track_latency_cycles,24
 associator,bench_window_cycles,2
-associator,cell_area_um2,406592
+associator,cell_area_um2,416697
 associator,core_area_um2,1.16265e+07
 associator,die_area_um2,1.17786e+07
-associator,excepted_endpoints,3476
+associator,excepted_endpoints,3504
 associator,exceptions,12
-associator,hold_slack_ns,0.030093
+associator,hold_slack_ns,0.013155
 associator,max_delays_ns,62.5
 associator,period_ns,12.5
-associator,power_mw,139.294
-associator,setup_slack_ns,0.174053
-associator,synth_cells,28925
-associator,timed_endpoints,26454
-associator,wire_length_um,3.43618e+06
+associator,power_mw,141.109
+associator,setup_slack_ns,0.147479
+associator,synth_cells,28527
+associator,timed_endpoints,26507
+associator,wire_length_um,3.46101e+06
 associator_eco,bench_idle_latency_cycles,27
 associator_eco,bench_track_latency_cycles,24
 associator_eco,bench_window_cycles,2
