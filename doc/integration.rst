@@ -223,7 +223,11 @@ data ports are judged in the functional mode and the scan ports in shift
 mode, where their paths run. On the top of run ``associator_route_11``
 every group held at all four copies, with a least data margin of 0.071 ns
 (``load_phi[6]`` of ``u_engine3``). On the top of run ``release_3``, the
-first with the fixed reset RTL, two data ports miss their budgets:
-``core_rst_n`` of ``u_engine1`` by 0.148 ns and ``load_phi[5]`` of
-``u_engine3`` by 0.126 ns. Its scan groups hold. That top is not signed
-off.
+first with the fixed reset RTL, two data ports missed their budgets
+(``core_rst_n`` of ``u_engine1`` by 0.148 ns, behind a delay cell at the
+reset synchronizer's output, and ``load_phi[5]`` of ``u_engine3`` by
+0.126 ns). The top's last repair round sets each data input's budget as
+a path delay limit and takes that delay cell off the reset tree. On the
+top of run ``release_4`` every group holds at all four copies, with a
+least data margin of 0.050 ns (``load_phi[5]`` of ``u_engine3``) and a
+least core reset margin of 0.771 ns (``u_engine1``).
