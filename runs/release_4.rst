@@ -202,4 +202,16 @@ In Run 3 the functional budgets had failed on ``core_rst_n`` into
 6. State of the run
 ===================
 
-STATE_RESULT
+Both frozen levels are signed off on the fixed RTL: the engine in Run 3,
+the top here. ``make handoff-frozen`` then built their hand-off views.
+
+The engine's ECO ran beside this run, from 04:45, at commit 1906205 in a
+clone of its own whose build link points at the same build folder. Its
+ECO stage ended at 08:12, its first repair round at 09:23 and its second
+at 09:52, each with no route violation and with release 1's figures. It
+was stopped by hand at 10:14, 22 minutes into its first antenna stage,
+which is not kept. Make continues from that stage.
+
+Not run in this run: the rest of the engine's ECO stages, the top's ECO
+(now with the last round's script), the ECO configurations' sign-offs and
+their hand-off views.
