@@ -468,7 +468,29 @@ puts "chain heads: [llength $heads], clock stages placed: $chain_stages"
 # u_engine1 by 0.148 ns (Release 1.0, Run 3). Each delay cell in series on
 # such an output becomes a buffer, and the registers' scan data pins on the
 # nets that it drove get a delay cell of their own. The nets up to the
-# first fork stay untouched by the hold repair below.
+# first fork stay untouched by the hold repair below. On the top's ECO the
+# round runs again on the signed-off top, whose scan hops have such delay
+# cells already: a cell that drives only scan data pins is left as it is,
+# and the search does not go on through it.
+
+proc drives_only_scan_data {inst} {
+  set drives 0
+  foreach out [$inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$out getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[[$load getMTerm] getName] ne "SCD"} {
+        return 0
+      }
+      set drives 1
+    }
+  }
+  return $drives
+}
 
 set hold_cell   [design_setting last_hold_cell sky130_fd_sc_hd__dlygate4sd3_1]
 set plain_cell  [design_setting last_reset_buffer sky130_fd_sc_hd__buf_2]
@@ -488,6 +510,10 @@ foreach name [design_setting last_reset_registers {}] {
     set next "NULL"
     foreach iterm $loads {
       set inst [$iterm getInst]
+      if {![[$inst getMaster] isSequential] && [drives_only_scan_data $inst]} {
+        puts "reset: [$inst getName] drives only scan data pins and stays"
+        continue
+      }
       if {[[$inst getMaster] getName] eq $hold_cell} {
         puts "reset: [$inst getName] ($hold_cell) on [$net getName] becomes $plain_cell"
         $inst swapMaster [[ord::get_db] findMaster $plain_cell]
