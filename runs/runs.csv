@@ -55,3 +55,5 @@ release_2_eco_stage,pair_engine,7_eco,1.056,0.000,0.031,2544,0,206079,f26279f,20
 release_3_engine,pair_engine,6_final,0.628,0.000,0.047,427,0,203225,6e6555e,2026-12-28
 release_3_top,associator,6_final,-0.474,-0.772,0.019,0,0,4063260,7468123,2026-12-28
 release_4_top,associator,6_final,-0.059,-0.117,0.018,,0,4065436,782acd9,2026-12-28
+release_5_engine_eco,pair_engine_eco,6_final,0.555,0.000,0.045,,0,207089,d0878c1,2026-12-28
+release_5_top_eco,associator_eco,6_final,0.190,0.000,0.021,,0,4065590,3277baf,2026-12-28
