@@ -161,6 +161,30 @@ the record run, passed: least data margin 0.156 ns (``load_phi[1]`` of
 ``u_engine3``), core reset 0.739 ns (``u_engine1``), against the engine
 ECO's reference register at 2.528 ns.
 
+The sign-off with the release bars (``bash signoff/run_all.sh
+build/signoff 8 top_eco``, 20:01 to 20:51) failed on the same slew and
+on the frozen design:
+
+.. code-block:: text
+
+   FAIL  frozen       4 of 5 items passed
+         fail netlist: 23 changes: hold17114 (added), hold17115 (added), macro_in_99511330
+              (was buf_6 A=wire16945.X, is buf_6 A=wire17107.X), ... and 18 more
+   FAIL  electrical   17 of 19 items passed (the two pins above)
+   PASS  drc (3,010 s), lvs, antenna, equiv, rtl, crossings, slack, clocks, levels, record,
+         and the rest
+   SIGNOFF FAIL associator_eco (not signed off): 30 passed; failed: frozen, electrical
+
+The top ECO's ``[frozen]`` table kept the whole netlist, as release 1's
+round had repaired nothing. A round that repairs where the engine's new
+views break the top's timing adds buffers and resizes cells, so the
+table now keeps the logic (only sizes, buffers, inverter pairs, cloned
+gates and swaps of like pins may differ) with pins, pin order, outline
+and placement, and its reason says so (``signoff/associator_eco.toml``).
+``signoff run signoff/associator_eco.toml --only frozen --out
+build/signoff/associator_eco_frozen -j 4`` then passed frozen, 5 of 5.
+The full run was not repeated after that change.
+
 7. State of the run
 ===================
 
@@ -173,8 +197,7 @@ top's only by the round's 11 cells, so the picture of Run 4
 Not done in this run: a repair of the two slew misses, the top ECO's
 sign-off with the release bars and its own checks as a signed-off
 result, and ``make handoff-eco``. A sign-off of the top's ECO with the
-release bars (``bash signoff/run_all.sh build/signoff 8 top_eco``) was
-started at 20:01 to show whether anything beside the slew fails.
+release bars showed what else fails (section 6).
 
 The way the misses point to: the round, run again on a routed top,
 should leave long-wire repair to nets that break a limit on the

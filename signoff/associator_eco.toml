@@ -23,10 +23,14 @@ gds   = "build/associator_eco/6_final.gds"
 # Frozen design
 # ----------------------------------------------------------------------------
 
+# The ECO's round adds buffers and resizes cells where the engine's new
+# views break the top's timing, so the netlist is held to logic: only
+# sizes, buffers, inverter pairs, cloned gates and swaps of like pins may
+# differ, and no frozen cell moves.
 [frozen]
 start  = "build/associator/6_final.odb"
-keep   = ["pins", "pin_order", "outline", "placement", "netlist"]
-reason = "the top takes the engine views of the late change and keeps its signed-off layout"
+keep   = ["pins", "pin_order", "outline", "placement", "logic"]
+reason = "the top takes the engine views of the late change and keeps its signed-off layout and logic; its repair round only buffers and resizes"
 
 # ----------------------------------------------------------------------------
 # Macros
