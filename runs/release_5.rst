@@ -157,9 +157,8 @@ with the frozen engine's views, so they do not come from the engine's
 new views.
 
 The project's own functional budgets check, run on this layout beside
-the record run, passed: least data margin 0.156 ns (``load_phi[1]`` of
-``u_engine3``), core reset 0.739 ns (``u_engine1``), against the engine
-ECO's reference register at 2.528 ns.
+the record run, passed, against the engine ECO's reference register at
+2.528 ns (figures below).
 
 The sign-off with the release bars (``bash signoff/run_all.sh
 build/signoff 8 top_eco``, 20:01 to 20:51) failed on the same slew and
@@ -185,6 +184,22 @@ and placement, and its reason says so (``signoff/associator_eco.toml``).
 build/signoff/associator_eco_frozen -j 4`` then passed frozen, 5 of 5.
 The full run was not repeated after that change.
 
+The project's own checks of the top's ECO, in the same run_all part
+(20:51 to 21:08), all passed:
+
+=================== ======== ==================================================
+Check               Result   Figure
+=================== ======== ==================================================
+utilization_top_eco pass     46.8% over the L
+scan_top_eco        pass     every chain through the engine ECO's chains
+flat_timing_eco     pass     setup +0.553 ns at ss, hold +0.021 ns at ff, in
+                             both modes
+budgets_func_eco    pass     least data margin 0.156 ns (``load_phi[1]`` of
+                             ``u_engine3``), core reset 0.739 ns
+                             (``u_engine1``)
+budgets_shift_eco   pass     every scan group
+=================== ======== ==================================================
+
 7. State of the run
 ===================
 
@@ -194,9 +209,8 @@ slew of two pins, by up to 9.6 ps. Its layout differs from the frozen
 top's only by the round's 11 cells, so the picture of Run 4
 (``release_4_units.png``) shows it too.
 
-Not done in this run: a repair of the two slew misses, the top ECO's
-sign-off with the release bars and its own checks as a signed-off
-result, and ``make handoff-eco``. A sign-off of the top's ECO with the
+Not done in this run: a repair of the two slew misses, a sign-off of the
+top's ECO that passes with the release bars, and ``make handoff-eco``. A sign-off of the top's ECO with the
 release bars showed what else fails (section 6).
 
 The way the misses point to: the round, run again on a routed top,
