@@ -284,8 +284,9 @@ $(BUILD_DIR)/7_eco_unfill.%.spef: $(ECO_BASE)/6_final.%.spef | $(BUILD_DIR)
 $(STAMP_DIR)/7_eco: $(UNFILL_SPEFS)
 # The round is the frozen top's last round (repair_last.tcl), with the new
 # views of the blocks, which ENGINE_VIEWS names, and its antenna rounds
-# follow in a stage of their own.
-$(eval $(call stage_rule,7_eco,$(BUILD_DIR)/7_eco_unfill.odb,$(FLOW_DIR)/scripts/repair_last.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(DESIGN_DIR)/repair_last.tcl $(UNFILL_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+# follow in a stage of their own. LAST_KEEP_ROUTED=1 keeps the wire length
+# bound off the nets that keep their routes (see the script).
+$(eval $(call stage_rule,7_eco,$(BUILD_DIR)/7_eco_unfill.odb,$(FLOW_DIR)/scripts/repair_last.tcl,LAST_KEEP_ROUTED=1 $(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/clock_groups.tcl $(DESIGN_DIR)/repair_last.tcl $(UNFILL_SPEFS),$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) LAST_KEEP_ROUTED=1))
 $(eval $(call stage_rule,7_eco_antenna,$(BUILD_DIR)/7_eco.odb,$(FLOW_DIR)/scripts/antenna.tcl,$(ROUTE_RUN),$(TIMING_INPUTS) $(FLOW_DIR)/scripts/antenna_procs.tcl,$(ROUTE_THREADS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS)))
 endif
 endif

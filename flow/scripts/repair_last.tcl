@@ -549,9 +549,39 @@ dict for {port value} $held_ports {
 # The nets whose buffers were taken out are buffered again here, within the
 # design's wire length bound: without it, a trial of this round
 # left a 2.5 mm route with one buffer, which the placement estimate passed.
+#
+# Run again on a layout that sign-off passed (the top's ECO sets
+# LAST_KEEP_ROUTED=1), the round bounds the length only of the nets that it
+# took the wires off, and the extraction judges every other net. Bounding
+# them all split 8 nets that sign-off had passed, whose runs between the
+# first pass's buffers measured over the bound on the placement estimate
+# after legalization, and two of the new buffers' inputs, 600 um from a
+# buf_6, reached 0.760 and 0.759 ns at ss against 0.75 ns on the routed
+# wires (Release 1.0, Run 5).
 set design_options [list -slew_margin [design_setting eco_slew_margin 10] -cap_margin [design_setting eco_cap_margin 10]]
-if {[design_setting max_wire_length ""] ne ""} {
-  lappend design_options -max_wire_length [design_setting max_wire_length ""]
+set wire_length [design_setting max_wire_length ""]
+set keep_routed [expr {[info exists ::env(LAST_KEEP_ROUTED)] && $::env(LAST_KEEP_ROUTED) eq "1"}]
+if {$wire_length ne "" && !$keep_routed} {
+  lappend design_options -max_wire_length $wire_length
+}
+if {$wire_length ne "" && $keep_routed && [info exists survivors] && [dict size $survivors] > 0} {
+  # Every other signal net is held while the nets without wires are bounded
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]
+        || [dict exists $survivors [$net getName]]} {
+      continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  repair_design {*}$design_options -max_wire_length $wire_length
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts "wire length: [dict size $survivors] nets without wires bounded at $wire_length um, [llength $held] nets held"
+} elseif {$keep_routed} {
+  puts "wire length: no net without wires; the extraction judges every net"
 }
 repair_design {*}$design_options
 dict for {port value} $held_ports {
