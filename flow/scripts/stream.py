@@ -92,5 +92,12 @@ if labels < pins:
 
 if errors:
     sys.exit(1)
-stream.write(environment["STREAM_OUT"])
+# The library and structure records carry zero dates, so that the same
+# layout streams to the same bytes: a GDS streamed again after a new
+# checkout (the rule goes by file dates) no longer differs from the one
+# that sign-off judged.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+stream.write(environment["STREAM_OUT"], save_options)
 print(f"stream.py: wrote {environment['STREAM_OUT']}")
