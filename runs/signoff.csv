@@ -18,19 +18,19 @@ associator,wire_length_um,3.46101e+06
 associator_eco,bench_idle_latency_cycles,27
 associator_eco,bench_track_latency_cycles,24
 associator_eco,bench_window_cycles,2
-associator_eco,cell_area_um2,416851
+associator_eco,cell_area_um2,416731
 associator_eco,core_area_um2,1.16265e+07
 associator_eco,die_area_um2,1.17786e+07
 associator_eco,excepted_endpoints,3504
 associator_eco,exceptions,12
-associator_eco,hold_slack_ns,0.016387
+associator_eco,hold_slack_ns,0.016224
 associator_eco,max_delays_ns,62.5
 associator_eco,period_ns,12.5
 associator_eco,power_mw,139.998
-associator_eco,setup_slack_ns,0.195919
+associator_eco,setup_slack_ns,0.195834
 associator_eco,synth_cells,28527
 associator_eco,timed_endpoints,26507
-associator_eco,wire_length_um,3.46153e+06
+associator_eco,wire_length_um,3.46101e+06
 pair_engine,bench_idle_latency_cycles,27
 pair_engine,bench_track_latency_cycles,24
 pair_engine,bench_window_cycles,2
