@@ -160,7 +160,7 @@ scan flops stitched into the engine's chain 0, which grows from 590 to
 a strong buffer beside the driver (Pair Engine ECO record, section 13).
 
 The engine's ECO is signed off: ``signoff/pair_engine_eco.toml`` with the
-release bars is SIGNOFF PASS (29 checks, commit 7964816; setup
+release bars is SIGNOFF PASS (30 checks, Release 1.0, Run 6; setup
 +0.538 ns at ss, hold +0.043 ns at ff). Its frozen check against the
 released engine counted:
 
@@ -177,17 +177,18 @@ nets_rerouted   20,387  the ECO stage routed the whole block again
 
 The engine's pins, pin order and outline are unchanged. The engine's
 chain report after the ECO is ``reports/scan_chains.rpt`` of its ECO
-build. The top's ECO takes the engine's new views and repaired nothing:
-its frozen check counted 0 cells added, removed, resized and moved and 0
-nets rerouted, and its placement and netlist are the frozen top's. Its
-sign-off (``signoff/associator_eco.toml`` with the release bars, commit
-7964816) is SIGNOFF PASS with setup +0.233 ns at ss and hold +0.030 ns at ff, and
-the budgets of section 7 hold at all four copies of the ECO engine. Both
-ECO levels' views are built by ``make handoff-eco`` into
-``build/handoff/pair_engine_eco`` and ``build/handoff/associator_eco``.
-These figures of the ECO release were measured before the two reset
-fixes of the top's RTL (commits 849f18e and 066dcd4). The ECO release has
-not yet been built and signed off with them.
+build. The top's ECO keeps its own layout and takes the engine's new
+views: the frozen top's last repair round runs again on the signed-off
+top, and where the new views break its timing it repairs there. It
+upsized one cell and placed 3 hold buffers; its frozen check keeps the
+top's pins, pin order, outline, placement and logic, and counted 3 cells
+added, 1 resized, none removed or moved, and 12 nets routed again. Its
+sign-off (``signoff/associator_eco.toml`` with the release bars, Release
+1.0, Run 6) is SIGNOFF PASS with 32 checks, setup +0.196 ns at ss and hold
++0.016 ns at ff, and the budgets of section 7 hold at all four copies of
+the ECO engine (least data margin 0.157 ns). These figures are of the
+fixed top RTL. Both ECO levels' views are built by ``make handoff-eco``
+into ``build/handoff/pair_engine_eco`` and ``build/handoff/associator_eco``.
 
 7. Partition budgets
 ====================
@@ -230,4 +231,7 @@ reset synchronizer's output, and ``load_phi[5]`` of ``u_engine3`` by
 a path delay limit and takes that delay cell off the reset tree. On the
 top of run ``release_4`` every group holds at all four copies, with a
 least data margin of 0.050 ns (``load_phi[5]`` of ``u_engine3``) and a
-least core reset margin of 0.771 ns (``u_engine1``).
+least core reset margin of 0.771 ns (``u_engine1``); run ``release_6``
+gave the same on that layout. On the top's ECO of run ``release_6`` the
+least data margin is 0.157 ns (``load_phi[1]`` of ``u_engine3``) and the
+least core reset margin 0.739 ns (``u_engine1``).

@@ -57,3 +57,4 @@ release_3_top,associator,6_final,-0.474,-0.772,0.019,0,0,4063260,7468123,2026-12
 release_4_top,associator,6_final,-0.059,-0.117,0.018,,0,4065436,782acd9,2026-12-28
 release_5_engine_eco,pair_engine_eco,6_final,0.555,0.000,0.045,,0,207089,d0878c1,2026-12-28
 release_5_top_eco,associator_eco,6_final,0.190,0.000,0.021,,0,4065590,3277baf,2026-12-28
+release_6_top_eco,associator_eco,6_final,0.189,0.000,0.021,,0,4065470,0643005,2026-12-28
