@@ -100,7 +100,7 @@ Configuration               Verdict and figures                     Time
 ``pair_engine``             SIGNOFF PASS, 29 checks; setup          23:36 to
                             +0.614 ns, hold +0.046 ns, 5.757 mW     23:52
 ``pair_engine_eco``         SIGNOFF PASS, 30 checks; setup          23:36 to
-                            +0.538 ns, hold +0.043 ns; frozen:      23:55
+                            +0.538 ns, hold +0.043 ns; frozen:      23:54
                             4,040 cells added, 3,283 removed
 ``associator``              SIGNOFF PASS, 31 checks; setup          23:57 to
                             +0.147 ns, hold +0.013 ns, port skew    00:58
@@ -124,7 +124,7 @@ stuck layer comparison in the loader's ``phi_mismatch``, and 101, the
 output buffer's ``send`` stuck in the data register's select); the
 tops caught 28 of 30 and 18 of 20, with the four survivors that the
 README argues. ``signoff run signoff/pair_engine.toml --only mutants
---out build/signoff/pair_engine_mutants -j 6`` (01:38 to 01:41), where
+--out build/signoff/pair_engine_mutants -j 6`` (01:30 to 01:33), where
 the engine's own bench counts, caught 30 of 30 and 20 of 20; the tool
 notes that the design's bench alone binds at a release.
 
